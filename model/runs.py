@@ -158,15 +158,27 @@ def run_sweep(h):
         reg.PLACEMENT: 0x01000040,
         reg.HISTOGRAM: 0x040F,
     })
+    # lane 7 starts with every hysteresis count at its limit of 15
+    h.write(reg.LMS_WINDOW + 8 * (7 * 32 + 7), 0x000F000F)
+    h.write(reg.LMS_WINDOW + 8 * (7 * 32 + 7) + 4, 0x000F000F)
     h.write(reg.CONTROL, control(seq=1, place=1))
     h.apply()
     block = h.block
     h.dsp.start_stream(24)
     h.wait_until(lambda: block.counters["visits"] >= 8)
-    stop_sequencer(h, manual_lane=3)
+
+    # stopped during a sweep on the manual lane, the visit returns to manual mode with no switch
+    h.wait_until(lambda: block.step == "sweep")
+    lane = block.lane_sel
+    switches = len(block.busy[("lms", 0)])
+    stop_sequencer(h, manual_lane=lane)
+    if block.lane_sel != lane or len(block.busy[("lms", 0)]) != switches:
+        raise ModelError("sweep: the return to manual mode on lane %d switched lanes" % lane)
     read_counters(h)
     for lane in range(8):
         read_corr_lane(h, lane)
+    read_word(h, reg.LMS_WINDOW, 7 * 32 + 6)
+    read_word(h, reg.LMS_WINDOW, 7 * 32 + 7)
     h.read(reg.STATUS, mask=0x00001C0E)
 
 
@@ -607,6 +619,25 @@ def run_resets(h):
     read_lms_lane(h, 1)
     read_counters(h)
 
+    # manual commands taken in the last cycle of a short core reset are lost
+    # the pin rises between two AXI edges, which the harness's reset() does not allow, so the edge is set here
+    h.write(reg.IRQ_ENABLE, reg.INIT_DONE | reg.EYE_DONE | reg.SWEEP_DONE)
+    issue = h.axi_slot()
+    h.reset("core", 0, issue)
+    block.core_pin[issue + 3] = 1
+    h.record(issue + 3, "RST core 1")
+    h.command(reg.INIT_LANES | reg.START_WINDOW | reg.START_SWEEP, at=issue)
+    if not (block.rst_history[issue + 4] and not block.rst_history[issue + 5]):
+        raise ModelError("resets: the command strobe misses the last cycle of the core reset")
+    h.wait(20)
+    for _ in range(4 + 4 * h.passes):
+        h.dsp.send(h.lags // 2)
+    h.wait_dsp()
+    h.wait(200)
+    h.read(reg.IRQ_STATUS)
+    h.check_irq()
+    read_counters(h)
+
 
 def run_registers(h):
     h.release()
@@ -763,10 +794,21 @@ def run_errors(h):
     h.check_irq()
 
     # gradients and coefficients to their limits with zero step shifts
+    # a one-word burst after each limit gives a step small enough to saturate in the final sum only
     h.wait_until(lambda: not block.pending)
     h.dsp.send(0, data=[word(127, 127, 0)] * 1600)
     h.dsp.send(0, data=[word(127, -128, 3)] * 1100)
+    h.dsp.send(0, data=[word(127, -128, 3)])
     h.dsp.send(0, data=[word(0, -128, 0)] * 24)
+    h.dsp.send(0, data=[word(0, -128, 0)])
+    h.wait_dsp()
+    h.wait_until(lambda: not block.pending)
+
+    # step shifts of 22, which use the shifts by 16, 4 and 2 that no other case reaches
+    h.write(reg.STEPS, 0x1616)
+    h.apply()
+    h.wait(10)
+    h.dsp.send(0, data=[word(127, -128, 3)] * 4)
     h.wait_dsp()
     h.wait_until(lambda: not block.pending)
 

@@ -204,6 +204,13 @@ module eqa_column_tb;
   localparam int WATCHDOG_CYCLES = 2000;
   localparam int LATENCY_BUDGET = 9;
 
+  // response back-pressure on some register accesses
+  // a register access ends with its handshake 6 core cycles after its start, and each AXI cycle of
+  // READY low delays that by 2, so a stall is only as long as the next start or reset allows
+  localparam int STALL_EVERY = 3;
+  localparam int STALL_AXI_CYCLES = 2;
+  localparam int REGISTER_ACCESS_CYCLES = 6;
+
   // chain registers in one copy, and in the column
   localparam int COPY_CYCLES = 3;
   localparam int COLUMN_CYCLES = 3 * COPY_CYCLES;
@@ -724,6 +731,13 @@ module eqa_column_tb;
   bit          drop_address [COPIES];
   bit          drop_data [COPIES];
   bit          drop_read [COPIES];
+  bit          stall_open [COPIES];
+  int          stall_left [COPIES];
+  bit          stall_seen [COPIES];
+  logic [33:0] stall_held [COPIES];
+  bit          stall_release [COPIES];
+  int          stalled_at [COPIES];
+  int          stalls;
   int          transactions;
 
   logic [5:0]  axi_outputs_even [COPIES];
@@ -758,7 +772,35 @@ module eqa_column_tb;
     return axi_open[0] || axi_open[1] || axi_open[2];
   endfunction
 
-  task automatic start_transaction(int copy, int cycle, bit write, logic [15:0] address, logic [31:0] data, logic [31:0] mask, logic [1:0] response);
+  // first cycle after a start in which this copy's master or a reset needs the slave idle
+  function automatic int next_axi_need(int copy, int cycle);
+    int need;
+    need = end_cycle;
+    for (int a = axi_index + 1; a < axi_cycle.size() && axi_cycle[a] < need; a++) begin
+      if (axi_copy[a] == copy)
+        need = axi_cycle[a];
+    end
+    for (int w = wait_index; w < wait_cycle.size(); w++) begin
+      if (wait_cycle[w] >= cycle) begin
+        if (wait_cycle[w] < need)
+          need = wait_cycle[w];
+        break;
+      end
+    end
+    if (reset_index < reset_cycle.size() && reset_cycle[reset_index] < need)
+      need = reset_cycle[reset_index];
+    return need;
+  endfunction
+
+  function automatic int stall_length(int copy, int cycle, logic [15:0] address);
+    int room;
+    if (core_served(address) || transactions - stalled_at[copy] < STALL_EVERY * COPIES)
+      return 0;
+    room = (next_axi_need(copy, cycle) - cycle - REGISTER_ACCESS_CYCLES) / 2;
+    return room < 0 ? 0 : room > STALL_AXI_CYCLES ? STALL_AXI_CYCLES : room;
+  endfunction
+
+  task automatic start_transaction(int copy, int cycle, bit write, logic [15:0] address, logic [31:0] data, logic [31:0] mask, logic [1:0] response, int stall);
     axi_open[copy] = 1'b1;
     axi_is_write[copy] = write;
     address_done[copy] = 1'b0;
@@ -769,6 +811,20 @@ module eqa_column_tb;
     axi_open_mask[copy] = mask;
     axi_open_response[copy] = response;
     transactions++;
+
+    // READY stays low for the first stall cycles of the response, which must hold meanwhile
+    stall_open[copy] = stall > 0;
+    stall_left[copy] = stall;
+    stall_seen[copy] = 1'b0;
+    if (stall > 0) begin
+      stalls++;
+      stalled_at[copy] = transactions;
+      if (write)
+        s_axi_bready[copy] = 1'b0;
+      else
+        s_axi_rready[copy] = 1'b0;
+    end
+
     if (write) begin
       s_axi_awaddr[copy] = address;
       s_axi_wdata[copy] = data;
@@ -784,6 +840,11 @@ module eqa_column_tb;
 
   task automatic abandon_transaction(int copy);
     axi_open[copy] = 1'b0;
+    stall_open[copy] = 1'b0;
+    stall_seen[copy] = 1'b0;
+    stall_release[copy] = 1'b0;
+    s_axi_bready[copy] = 1'b1;
+    s_axi_rready[copy] = 1'b1;
     s_axi_awvalid[copy] = 1'b0;
     s_axi_wvalid[copy] = 1'b0;
     s_axi_arvalid[copy] = 1'b0;
@@ -849,6 +910,11 @@ module eqa_column_tb;
       drop_address[other] = 1'b0;
       drop_data[other] = 1'b0;
       drop_read[other] = 1'b0;
+      if (stall_release[other]) begin
+        s_axi_bready[other] = 1'b1;
+        s_axi_rready[other] = 1'b1;
+        stall_release[other] = 1'b0;
+      end
     end
 
     while (axi_index < axi_cycle.size() && axi_cycle[axi_index] == cycle) begin
@@ -856,12 +922,13 @@ module eqa_column_tb;
       if (axi_open[copy])
         fail(KIND_AXWAIT, cycle, $sformatf("copy %0d: transaction to %h due, the one from cycle %0d is still open", copy, axi_address[axi_index], axi_started[copy]));
       else if (cycle % 2 == 0)
-        start_transaction(copy, cycle, axi_write[axi_index], axi_address[axi_index], axi_data[axi_index], axi_mask[axi_index], axi_response[axi_index]);
+        start_transaction(copy, cycle, axi_write[axi_index], axi_address[axi_index], axi_data[axi_index], axi_mask[axi_index], axi_response[axi_index],
+                          stall_length(copy, cycle, axi_address[axi_index]));
       axi_index++;
     end
 
     if (!active && !axi_open[MIDDLE] && !capability_seen && cycle % 2 == 0 && need_capability)
-      start_transaction(MIDDLE, cycle, 1'b0, ADDRESS_CAPABILITY, 32'h0, 32'h0, 2'd0);
+      start_transaction(MIDDLE, cycle, 1'b0, ADDRESS_CAPABILITY, 32'h0, 32'h0, 2'd0, 0);
 
     while (mark_index < mark_cycle.size() && mark_cycle[mark_index] == cycle) begin
       if (mark_kind[mark_index] == MARK_LMS_LAST) begin
@@ -947,9 +1014,26 @@ module eqa_column_tb;
         fail(KIND_AXI_PROTOCOL, cycle, $sformatf("copy %0d: RVALID without a read waiting for its data", copy));
       end
     end
+    if (response && stall_open[copy]) begin
+      if (stall_seen[copy] && (axi_is_write[copy] ? {32'd0, s_axi_bresp[copy]} : {s_axi_rresp[copy], s_axi_rdata[copy]}) !== stall_held[copy])
+        fail(KIND_AXI_PROTOCOL, cycle, $sformatf("copy %0d: response to %h changed while READY was low", copy, axi_open_address[copy]));
+      stall_seen[copy] = 1'b1;
+      stall_held[copy] = axi_is_write[copy] ? {32'd0, s_axi_bresp[copy]} : {s_axi_rresp[copy], s_axi_rdata[copy]};
+      if (stall_left[copy] > 0) begin
+        response = 1'b0;
+        stall_left[copy]--;
+        if (stall_left[copy] == 0)
+          stall_release[copy] = 1'b1;
+      end
+    end
+    else if (!response && stall_seen[copy] && axi_open[copy]) begin
+      fail(KIND_AXI_PROTOCOL, cycle, $sformatf("copy %0d: response to %h withdrawn before READY", copy, axi_open_address[copy]));
+    end
     if (response) begin
       responses++;
       axi_open[copy] = 1'b0;
+      stall_open[copy] = 1'b0;
+      stall_seen[copy] = 1'b0;
     end
     else if (axi_open[copy]) begin
       if (axi_is_write[copy] && s_axi_awvalid[copy] && s_axi_awready[copy] === 1'b1) begin
@@ -1287,11 +1371,18 @@ module eqa_column_tb;
       drop_address[copy] = 1'b0;
       drop_data[copy] = 1'b0;
       drop_read[copy] = 1'b0;
+      stall_open[copy] = 1'b0;
+      stall_left[copy] = 0;
+      stall_seen[copy] = 1'b0;
+      stall_held[copy] = '0;
+      stall_release[copy] = 1'b0;
+      stalled_at[copy] = 0;
       axi_outputs_even[copy] = '0;
       read_even[copy] = '0;
       write_even[copy] = '0;
     end
     transactions = 0;
+    stalls = 0;
     capability_seen = 1'b0;
     capability = '0;
     latency_worst = 0;
@@ -1365,8 +1456,8 @@ module eqa_column_tb;
         $display("note: %0d lms_last marks too close to the end to measure", latency_open.size());
 
       figures(test);
-      $display("checked %0d cycles: %0d coefficient writes, %0d chain words passed north to south, %0d of %0d AXI transactions answered, %0d irq levels, %0d bank waits",
-               end_cycle + 1, coef_writes, chain_words, responses, transactions, irq_checks, wait_checks);
+      $display("checked %0d cycles: %0d coefficient writes, %0d chain words passed north to south, %0d of %0d AXI transactions answered (%0d held off by READY), %0d irq levels, %0d bank waits",
+               end_cycle + 1, coef_writes, chain_words, responses, transactions, stalls, irq_checks, wait_checks);
 
       // reset the column and give every copy its own slots, or compare the copies' summaries
       if (slots || summaries) begin

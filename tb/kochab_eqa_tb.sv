@@ -133,6 +133,13 @@ module kochab_eqa_tb;
   localparam int WATCHDOG_CYCLES = 2000;
   localparam int LATENCY_BUDGET = 9;
 
+  // response back-pressure on some register accesses
+  // a register access ends with its handshake 6 core cycles after its start, and each AXI cycle of
+  // READY low delays that by 2, so a stall is only as long as the next start or reset allows
+  localparam int STALL_EVERY = 3;
+  localparam int STALL_AXI_CYCLES = 2;
+  localparam int REGISTER_ACCESS_CYCLES = 6;
+
   // margins where the documents leave the reset latency open
   localparam int CORE_READY_CYCLES = 12;
   localparam int AXI_GRACE_CYCLES = 10;
@@ -476,6 +483,13 @@ module kochab_eqa_tb;
   logic [31:0] axi_open_data;
   logic [31:0] axi_open_mask;
   logic [1:0]  axi_open_response;
+  bit          stall_open;
+  int          stall_left;
+  bit          stall_seen;
+  logic [33:0] stall_held;
+  bit          stall_release;
+  int          stalls;
+  int          stalled_at;
   bit          drop_address;
   bit          drop_data;
   bit          drop_read;
@@ -509,7 +523,33 @@ module kochab_eqa_tb;
     return bank_window(address) || address[15:2] == 14'h0010 || address[15:2] == 14'h0011;
   endfunction
 
-  task automatic start_transaction(int cycle, bit write, logic [15:0] address, logic [31:0] data, logic [31:0] mask, logic [1:0] response);
+  // first cycle after a start in which the master or a reset needs the slave idle
+  function automatic int next_axi_need(int cycle);
+    int need;
+    need = end_cycle;
+    if (axi_index + 1 < axi_cycle.size() && axi_cycle[axi_index + 1] < need)
+      need = axi_cycle[axi_index + 1];
+    for (int w = wait_index; w < wait_cycle.size(); w++) begin
+      if (wait_cycle[w] >= cycle) begin
+        if (wait_cycle[w] < need)
+          need = wait_cycle[w];
+        break;
+      end
+    end
+    if (reset_index < reset_cycle.size() && reset_cycle[reset_index] < need)
+      need = reset_cycle[reset_index];
+    return need;
+  endfunction
+
+  function automatic int stall_length(int cycle, logic [15:0] address);
+    int room;
+    if (core_served(address) || transactions - stalled_at < STALL_EVERY)
+      return 0;
+    room = (next_axi_need(cycle) - cycle - REGISTER_ACCESS_CYCLES) / 2;
+    return room < 0 ? 0 : room > STALL_AXI_CYCLES ? STALL_AXI_CYCLES : room;
+  endfunction
+
+  task automatic start_transaction(int cycle, bit write, logic [15:0] address, logic [31:0] data, logic [31:0] mask, logic [1:0] response, int stall);
     axi_open = 1'b1;
     axi_is_write = write;
     address_done = 1'b0;
@@ -520,6 +560,20 @@ module kochab_eqa_tb;
     axi_open_mask = mask;
     axi_open_response = response;
     transactions++;
+
+    // READY stays low for the first stall cycles of the response, which must hold meanwhile
+    stall_open = stall > 0;
+    stall_left = stall;
+    stall_seen = 1'b0;
+    if (stall > 0) begin
+      stalls++;
+      stalled_at = transactions;
+      if (write)
+        s_axi_bready = 1'b0;
+      else
+        s_axi_rready = 1'b0;
+    end
+
     if (write) begin
       s_axi_awaddr = address;
       s_axi_wdata = data;
@@ -535,6 +589,11 @@ module kochab_eqa_tb;
 
   task automatic abandon_transaction();
     axi_open = 1'b0;
+    stall_open = 1'b0;
+    stall_seen = 1'b0;
+    stall_release = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
@@ -590,17 +649,23 @@ module kochab_eqa_tb;
     drop_address = 1'b0;
     drop_data = 1'b0;
     drop_read = 1'b0;
+    if (stall_release) begin
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+      stall_release = 1'b0;
+    end
 
     if (axi_index < axi_cycle.size() && axi_cycle[axi_index] == cycle) begin
       if (axi_open)
         fail(KIND_AXWAIT, cycle, $sformatf("transaction to %h due, the one from cycle %0d is still open", axi_address[axi_index], axi_started));
       else if (cycle % 2 == 0)
-        start_transaction(cycle, axi_write[axi_index], axi_address[axi_index], axi_data[axi_index], axi_mask[axi_index], axi_response[axi_index]);
+        start_transaction(cycle, axi_write[axi_index], axi_address[axi_index], axi_data[axi_index], axi_mask[axi_index], axi_response[axi_index],
+                          stall_length(cycle, axi_address[axi_index]));
       axi_index++;
     end
 
     if (!active && !axi_open && !capability_seen && cycle % 2 == 0 && need_capability)
-      start_transaction(cycle, 1'b0, ADDRESS_CAPABILITY, 32'h0, 32'h0, 2'd0);
+      start_transaction(cycle, 1'b0, ADDRESS_CAPABILITY, 32'h0, 32'h0, 2'd0, 0);
 
     while (mark_index < mark_cycle.size() && mark_cycle[mark_index] == cycle) begin
       if (mark_kind[mark_index] == MARK_LMS_LAST) begin
@@ -804,9 +869,26 @@ module kochab_eqa_tb;
           fail(KIND_AXI_PROTOCOL, cycle, "RVALID without a read waiting for its data");
         end
       end
+      if (response && stall_open) begin
+        if (stall_seen && (axi_is_write ? {32'd0, s_axi_bresp} : {s_axi_rresp, s_axi_rdata}) !== stall_held)
+          fail(KIND_AXI_PROTOCOL, cycle, $sformatf("response to %h changed while READY was low", axi_open_address));
+        stall_seen = 1'b1;
+        stall_held = axi_is_write ? {32'd0, s_axi_bresp} : {s_axi_rresp, s_axi_rdata};
+        if (stall_left > 0) begin
+          response = 1'b0;
+          stall_left--;
+          if (stall_left == 0)
+            stall_release = 1'b1;
+        end
+      end
+      else if (!response && stall_seen && axi_open) begin
+        fail(KIND_AXI_PROTOCOL, cycle, $sformatf("response to %h withdrawn before READY", axi_open_address));
+      end
       if (response) begin
         responses++;
         axi_open = 1'b0;
+        stall_open = 1'b0;
+        stall_seen = 1'b0;
       end
       else if (axi_open) begin
         if (axi_is_write && s_axi_awvalid && s_axi_awready === 1'b1) begin
@@ -949,6 +1031,13 @@ module kochab_eqa_tb;
     axi_open_data = '0;
     axi_open_mask = '0;
     axi_open_response = '0;
+    stall_open = 1'b0;
+    stall_left = 0;
+    stall_seen = 1'b0;
+    stall_held = '0;
+    stall_release = 1'b0;
+    stalls = 0;
+    stalled_at = 0;
     drop_address = 1'b0;
     drop_data = 1'b0;
     drop_read = 1'b0;
@@ -1009,8 +1098,8 @@ module kochab_eqa_tb;
         $display("note: %0d lms_last marks too close to the end to measure", latency_open.size());
 
       figures(test);
-      $display("checked %0d cycles: %0d coefficient writes, %0d chain words passed, %0d of %0d AXI transactions answered, %0d irq levels, %0d bank waits",
-               end_cycle + 1, coef_writes, chain_words, responses, transactions, irq_checks, wait_checks);
+      $display("checked %0d cycles: %0d coefficient writes, %0d chain words passed, %0d of %0d AXI transactions answered (%0d held off by READY), %0d irq levels, %0d bank waits",
+               end_cycle + 1, coef_writes, chain_words, responses, transactions, stalls, irq_checks, wait_checks);
       $display("reset checks: core reset quiet in %0d cycles, AXI reset quiet in %0d cycles, READY held for the core reset in %0d AXI cycles",
                core_quiet_cycles, axi_quiet_cycles, ready_checks);
     end
