@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/grt.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-detailed_route -output_drc $build/reports/drt_violations.rpt \
+detailed_route -output_drc $build/reports/drt_violations.rpt -drc_report_iter_step 5 \
   -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 
 # antennas

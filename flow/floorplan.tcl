@@ -101,10 +101,33 @@ foreach name [lsort -dictionary $histogram_banks] {
   set y [expr {$y - $histogram_height}]
   place_macro -macro_name $name -location [list $histogram_x $y] -orientation MY -exact
 }
+
+# pins on tracks
+# every SRAM pin sits on the 48 nm grid of its own frame, so each bank is moved down and west, by less than a pitch, until its
+# pins are centred on the M4 tracks and the M5 tracks cross them; off-track pins leave the detailed router without access
+set tech [$db getTech]
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus FIRM
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set shift_x [expr {($pin_x - $m5_origin) % $m5_step}]
+  set shift_y [expr {($pin_y - $m4_origin) % $m4_step}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - $shift_x}] [expr {$y - $shift_y}]
+  $inst setPlacementStatus FIRM
 }
 
 # south-east keep-out

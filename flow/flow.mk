@@ -46,9 +46,11 @@ TIELO_CELL ?= TIELOx1_ASAP7_75t_$(SYNTH_VT) L
 PASS_BUFFER ?= BUFx2_ASAP7_75t_$(SYNTH_VT) A Y
 
 # floorplan
-# with DIE_WIDTH and DIE_HEIGHT empty, the outline follows from the synthesized area
-DIE_WIDTH ?=
-DIE_HEIGHT ?=
+# the outline fixed at RTL freeze: 2:3 near 52% utilization, the height a multiple of 8.64 um so that
+# abutted copies put their M4 and M6 pins on the same tracks, the core a whole number of sites
+# (with both empty, the outline follows from the synthesized area)
+DIE_WIDTH ?= 132.516
+DIE_HEIGHT ?= 198.72
 CORE_UTILIZATION ?= 52
 CORE_ASPECT ?= 1.5
 CORE_MARGIN ?= 1.35
