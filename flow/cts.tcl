@@ -33,9 +33,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -balance_levels -repair_clock_nets
 
-# SRAM clock buffers
-# each SRAM gets a twin of the nearest leaf buffer of its old net's tree, fed from the same parent net, because its clock pins load
-# a leaf as much as twenty flops do and would make that leaf the latest of the tree
+# tree queries
 proc tree_root {net} {
   while {1} {
     set driver ""
@@ -51,7 +49,26 @@ proc tree_root {net} {
   }
 }
 
-set leaves {}
+# leaves: the deepest clock nets of each tree that drive registers
+proc depth {net} {
+  set levels 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $levels
+    }
+    incr levels
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set register_nets {}
+set leaf_depth [dict create]
 foreach net [$block getNets] {
   if {![string match clknet* [$net getName]]} {
     continue
@@ -66,75 +83,146 @@ foreach net [$block getNets] {
     }
   }
   if {$flop_sinks && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    lappend leaves [list $driver [tree_root $net] {*}[center [$driver getBBox]]]
+    set root [tree_root $net]
+    set levels [depth $net]
+    lappend register_nets [list $net $driver $root $levels]
+    if {![dict exists $leaf_depth $root] || [dict get $leaf_depth $root] < $levels} {
+      dict set leaf_depth $root $levels
+    }
+  }
+}
+set leaves {}
+foreach entry $register_nets {
+  lassign $entry net driver root levels
+  if {$levels == [dict get $leaf_depth $root]} {
+    lappend leaves [list $driver $root {*}[center [$driver getBBox]]]
   }
 }
 
-set sram_nets [dict create]
+# the leaf of a tree nearest to x y
+proc nearest_leaf {root x y} {
+  global leaves
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf buffer leaf_root leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$leaf_root eq $root && $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# a twin of a clock buffer, fed from the same net, drives a new leaf net at x y
+proc twin {buffer name x y {master ""}} {
+  global block
+  if {$master eq ""} {
+    set master [$buffer getMaster]
+  }
+  set inst [odb::dbInst_create $block $master clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [[$buffer findITerm A] getNet]
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# SRAM clock buffers
+# each SRAM clock pin loads a leaf as much as twenty flops do, so it gets a twin of its own, of the root buffer's size,
+# fed from the parent net of the nearest leaf of its old tree
+set sram_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set count 0
 foreach sram_clock $sram_clocks {
   lassign $sram_clock iterm root
-  set inst [$iterm getInst]
-  if {![dict exists $sram_nets [$inst getName]]} {
-    lassign [center [$iterm getBBox]] x y
-    set best ""
-    set best_distance 1e18
-    foreach leaf $leaves {
-      lassign $leaf buffer leaf_root leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$leaf_root eq $root && $distance < $best_distance} {
-        set best $buffer
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "no leaf of the $root tree for [$inst getName]"
-    }
-    set index [dict size $sram_nets]
-    set twin [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
-    set net [odb::dbNet_create $block clknet_sram_$index]
-    $net setSigType CLOCK
-    [$twin findITerm A] connect [[$best findITerm A] getNet]
-    [$twin findITerm Y] connect $net
-    $twin setLocation $x $y
-    $twin setPlacementStatus PLACED
-    dict set sram_nets [$inst getName] $net
-    puts "[$inst getName] on [$twin getName], a twin of [$best getName] [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  lassign [center [$iterm getBBox]] x y
+  set leaf [nearest_leaf $root $x $y]
+  if {$leaf eq ""} {
+    error "no leaf of the $root tree for [[$iterm getInst] getName]"
   }
-  $iterm connect [dict get $sram_nets [$inst getName]]
+  $iterm connect [twin $leaf sram_$count $x $y $sram_master]
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on clkbuf_sram_$count, fed like [$leaf getName]"
+  incr count
 }
-# distant sinks
-# a register that the tree builder hangs far from its driver sees a slow clock edge (the 60 ps limit at TT), so it gets a leaf buffer beside it
+
+# registers off the leaves
+# the tree builder can hang a register on a trunk net, where its clock comes a level early, or far from its driver, where the
+# edge is slow (the 60 ps limit at TT); either register moves to a twin of the nearest leaf of its own tree, placed beside it
+
 set limit [ord::microns_to_dbu $::env(CTS_MAX_SINK_DISTANCE)]
-set count 0
-foreach net [$block getNets] {
-  if {![string match clknet* [$net getName]]} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [center [[$driver getInst] getBBox]] driver_x driver_y
+set moved {}
+foreach entry $register_nets {
+  lassign $entry net driver root levels
+  lassign [center [$driver getBBox]] driver_x driver_y
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || ![string match SDF* [[$inst getMaster] getName]]} {
       continue
     }
     lassign [center [$inst getBBox]] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-      set pin [$inst getName]/[[$iterm getMTerm] getName]
-      insert_buffer -net [$net getName] -load_pins [get_pins $pin] -buffer_cell [[[$driver getInst] getMaster] getName] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_distant_$count
-      puts "$pin gets a leaf buffer, [format %.1f [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]] um from [[$driver getInst] getName]"
-      incr count
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$levels < [dict get $leaf_depth $root] || $distance > $limit} {
+      lappend moved [list $iterm $root $x $y [$driver getName] $distance]
     }
   }
 }
+
+# registers close together share one twin
+set share [expr {$limit / 6}]
+set twins {}
+foreach move $moved {
+  lassign $move iterm root x y old_driver distance
+  set leaf [nearest_leaf $root $x $y]
+  if {$leaf eq ""} {
+    error "no leaf of the $root tree for [[$iterm getInst] getName]"
+  }
+  set net ""
+  foreach twin_entry $twins {
+    lassign $twin_entry twin_leaf twin_x twin_y twin_net
+    if {$twin_leaf eq $leaf && abs($twin_x - $x) + abs($twin_y - $y) < $share} {
+      set net $twin_net
+    }
+  }
+  if {$net eq ""} {
+    set net [twin $leaf distant_[llength $twins] $x $y]
+    lappend twins [list $leaf $x $y $net]
+  }
+  $iterm disconnect
+  $iterm connect $net
+  puts "[[$iterm getInst] getName] moved from $old_driver ([format %.1f [ord::dbu_to_microns $distance]] um) to [$net getName], fed like [$leaf getName]"
+}
+puts "[llength $moved] registers moved to [llength $twins] twins of leaf buffers"
+global_connect
+detailed_placement
+
+# clock port buffers
+# the tree builder puts its roots near the middle of their sinks, some 60 um from the west clock pins, where the port's
+# weak driver gives a slow edge; a root-size buffer beside each clock pin drives that wire instead
+set root_master $::env(CTS_ROOT_BUFFER)
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [center [$bterm getBBox]] x y
+  set far 0
+  foreach iterm [$net getITerms] {
+    lassign [center [[$iterm getInst] getBBox]] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) > $limit / 3} {
+      set far 1
+    }
+  }
+  if {$far} {
+    set name [$bterm getName]
+    insert_buffer -net [$net getName] -buffer_cell $root_master -location [list [expr {[ord::dbu_to_microns $x] + 1.0}] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_port_$name -net_name clock_port_${name}_net
+    puts "$name gets a port buffer"
+  }
+}
+global_connect
 detailed_placement
 
 # tree balance
