@@ -36,8 +36,29 @@ bench-lags:
 -include flow/column.mk
 -include flow/backend.mk
 
+# clock insertion and skew at SS and the utilization of a block database; the SPEF of the views serves the final one
+CLOCK_TARGETS_DB ?= $(FLOW_BUILD)/final.odb
+CLOCK_TARGETS_SPEF ?= $(if $(filter %/final.odb,$(CLOCK_TARGETS_DB)),$(VIEWS_DIR)/$(DESIGN_TOP)_SS.spef)
+CLOCK_TARGETS_OUT ?= build/clock_targets
+
+.PHONY: clock-targets clock-targets-test
+clock-targets: $(SLOW_LIBS)
+	@mkdir -p $(CLOCK_TARGETS_OUT)
+	@$(backend_env) CLOCK_TARGETS_DB=$(CLOCK_TARGETS_DB) CLOCK_TARGETS_SPEF=$(CLOCK_TARGETS_SPEF) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_targets.tcl > $(CLOCK_TARGETS_OUT)/clock_targets.log 2>&1; \
+	status=$$?; grep -v '^\[INFO' $(CLOCK_TARGETS_OUT)/clock_targets.log; exit $$status
+
+# the check must reject a weak clk leaf (skew), weak buffers ahead of the axi_clk root (insertion) and a missing database
+clock-targets-test: $(SLOW_LIBS)
+	@$(backend_env) CLOCK_TARGETS_DB=$(CLOCK_TARGETS_DB) CLOCK_TARGETS_TEST_DIR=$(CLOCK_TARGETS_OUT)/test OPENROAD=$(OPENROAD) \
+	  tests/clock_targets/run.sh
+
 clean:
 	rm -rf build/*
+
+# both levels from the checkout to GDS, the sign-off command on each and the project's own checks; hours, outside CI
+signoff:
+	scripts/signoff.sh
 
 # four-state reset simulation, and its check on a copy with a reset removed
 xcheck:

@@ -47,6 +47,8 @@ The two clocks come from one PLL and are synchronous 2:1. Their pins sit side by
 - An AXI register toggles every AXI cycle. The core compares it with its own delayed copy to find the first core cycle of each AXI cycle, and takes a one-cycle AXI strobe (a command, an interrupt clear) only in that cycle.
 - A core result that the AXI side must see (a bank response, an event flag) is held as a level until the AXI side acknowledges or clears it.
 
+Each clock has its own tree from its pin, with the SRAM clock pins on the register tree. At SS, the clock arrival at every register and SRAM clock pin, measured from the clock pin, must be at most 350 ps, and the arrivals of one clock must lie within 80 ps of each other. The two trees are balanced to each other, so that the 50 ps between the clocks at the chip is not widened inside the block.
+
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is asynchronous at its pin, passes a two-flop synchronizer (``eqa_sync``) clocked in its own domain, and resets every flop of the domain synchronously. Every clock gate is open while its domain is in reset. The interface document states what each reset alone does to the ports.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is high. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV on cells and nets. The SRAM views are typical only and get 10%.
