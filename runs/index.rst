@@ -56,3 +56,13 @@ One row for each run that decided something. Area is the synthesized or placed s
      - 73,633
      - 10,273
      - r03_clock_tree_and_global_route.rst
+   * - R04
+     - detailed route, stopped in its second pass
+     - -6.8
+     - -7.0
+     - +9.9
+     - 0
+     - 20,990 after the first pass
+     - 74,222
+     - 10,317
+     - r04_fixed_outline_and_sram_pin_access.rst
