@@ -14,9 +14,10 @@ read_spef -corner fast $build/final.spef
 
 # violations
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene slow max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_scene fast min]]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts "eco: setup [format %.1f $setup_slack] ps at the slow corner, hold [format %.1f $hold_slack] ps at the fast corner, $electrical slew, load or fanout violations"
+set hold_slack [sta::time_sta_ui [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min])}]]
+# the fanout count crashes this OpenSTA (CheckFanouts), and the constraints set no fanout limit
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: setup [format %.1f $setup_slack] ps at the slow corner, hold [format %.1f $hold_slack] ps at either corner, $electrical slew or load violations"
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   puts "eco: nothing to repair, final.odb is kept"
   exit

@@ -1,0 +1,64 @@
+#!/bin/bash
+set -u
+here=$(dirname "$0")
+check=$here/../../scripts/flat_timing.sh
+out=${FLAT_TIMING_TEST_OUT:-build/flat_timing/tests}
+block_lib=${BLOCK_LIB:-build/eqa_column/views/kochab_eqa_SS.lib}
+block_lib=${block_lib//\{corner\}/SS}
+failed=0
+mkdir -p "$out"
+
+# abstract timing at SS, the reference that the other cases are compared against
+rm -rf "$out/reference"
+if ! FLAT_TIMING_OUT=$out/reference FLAT_TIMING_CORNERS=SS FLAT_TIMING_STEPS=abstract BLOCK_LIB=$block_lib \
+    "$check" > "$out/reference.log" 2>&1; then
+  tail -3 "$out/reference.log"
+  echo "FAIL flat_timing test: the reference session did not run"
+  exit 1
+fi
+
+# the same result on both sides must pass
+mkdir -p "$out/same"
+cp "$out/reference/SS_abstract.csv" "$out/same/SS_flat.csv"
+cp "$out/reference/SS_abstract.csv" "$out/same/SS_abstract.csv"
+if FLAT_TIMING_OUT=$out/same FLAT_TIMING_CORNERS=SS FLAT_TIMING_STEPS=compare "$check" > "$out/same.log" 2>&1; then
+  echo "PASS flat_timing test: equal results pass"
+else
+  tail -3 "$out/same.log"
+  echo "FAIL flat_timing test: equal results failed"
+  failed=1
+fi
+
+# the clock-to-output arc of chain_out_valid 50 ps slower must fail on that chain bit between every pair of copies,
+# and on no other pin
+rm -rf "$out/slow_arc"
+mkdir -p "$out/slow_arc"
+python3 "$here/slow_arc.py" "$block_lib" "$out/slow_arc/kochab_eqa_SS.lib" chain_out_valid clk 50 || exit 1
+cp "$out/reference/SS_abstract.csv" "$out/slow_arc/SS_flat.csv"
+FLAT_TIMING_OUT=$out/slow_arc FLAT_TIMING_CORNERS=SS FLAT_TIMING_STEPS="abstract compare" \
+  BLOCK_LIB=$out/slow_arc/kochab_eqa_SS.lib "$check" > "$out/slow_arc.log" 2>&1
+status=$?
+missed=$(sed -n 's/^miss: SS setup \([^:]*\): .*/\1/p' "$out/slow_arc/report.txt" 2>/dev/null | sort | tr '\n' ' ')
+expected="u_eqa0/chain_out_valid u_eqa1/chain_in_valid u_eqa1/chain_out_valid u_eqa2/chain_in_valid u_eqa2/chain_out_valid "
+if [ "$status" -ne 0 ] && [ "$missed" = "$expected" ] && grep -q '^FAIL flat_timing' "$out/slow_arc.log"; then
+  echo "PASS flat_timing test: a slowed arc fails on $missed"
+else
+  tail -3 "$out/slow_arc.log"
+  echo "FAIL flat_timing test: a slowed arc gave exit status $status and misses on '$missed', expected '$expected'"
+  failed=1
+fi
+
+# a missing block SPEF must stop the flat session
+rm -rf "$out/no_spef"
+FLAT_TIMING_OUT=$out/no_spef FLAT_TIMING_CORNERS=SS FLAT_TIMING_STEPS="flat compare" BLOCK_SPEF=$out/no_spef/missing.spef \
+  "$check" > "$out/no_spef.log" 2>&1
+status=$?
+if [ "$status" -ne 0 ] && grep -q "^FAIL flat SS: no file $out/no_spef/missing.spef" "$out/no_spef.log"; then
+  echo "PASS flat_timing test: a missing block SPEF fails"
+else
+  tail -3 "$out/no_spef.log"
+  echo "FAIL flat_timing test: a missing block SPEF gave exit status $status"
+  failed=1
+fi
+
+exit $failed
