@@ -85,9 +85,10 @@ set bank_master [$db findMaster fakeram_256x64]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set bank_x [expr {floor(($core_right - $::env(EAST_WIDTH) - $bank_width - $margin) / $site_width) * $site_width + $margin}]
-set y $core_top
+# stacked banks stand apart by a few M4 pitches, because a wire to the lowest pin of one bank is too close to the bank below
+set y [expr {$core_top + $::env(SRAM_STACK_GAP)}]
 foreach name [concat [lsort -dictionary $correlation_banks] $lms_banks] {
-  set y [expr {$y - $bank_height}]
+  set y [expr {$y - $::env(SRAM_STACK_GAP) - $bank_height}]
   place_macro -macro_name $name -location [list $bank_x $y] -orientation R0 -exact
 }
 
@@ -96,9 +97,9 @@ set histogram_master [$db findMaster fakeregfile_128x64]
 set histogram_width [ord::dbu_to_microns [$histogram_master getWidth]]
 set histogram_height [ord::dbu_to_microns [$histogram_master getHeight]]
 set histogram_x [expr {floor(($bank_x - $::env(CHANNEL_WIDTH) - $histogram_width - $margin) / $site_width) * $site_width + $margin}]
-set y $core_top
+set y [expr {$core_top + $::env(SRAM_STACK_GAP)}]
 foreach name [lsort -dictionary $histogram_banks] {
-  set y [expr {$y - $histogram_height}]
+  set y [expr {$y - $::env(SRAM_STACK_GAP) - $histogram_height}]
   place_macro -macro_name $name -location [list $histogram_x $y] -orientation MY -exact
 }
 

@@ -50,7 +50,8 @@ foreach lib $::env(SYNTH_LIBS) {
 abc {*}$liberty {*}$dont_use -D $::env(SYNTH_CLOCK_PS) -constr $build/abc.constr
 
 # netlist clean-up
-splitnets -ports
+# internal buses are split, and the ports kept whole, so that the netlist's ports are the RTL's
+splitnets
 opt_clean -purge
 hilomap -hicell {*}$::env(TIEHI_CELL) -locell {*}$::env(TIELO_CELL)
 insbuf -buf {*}$::env(PASS_BUFFER)

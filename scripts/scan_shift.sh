@@ -189,18 +189,26 @@ check() {
   local chains
   chains=$(grep -c '^chain ' "$work/chains.txt")
 
-  # scan ports, one bit a port as the router writes them
+  # scan ports, as buses or one bit a port
   local inputs outputs
   inputs=$(grep -cE '^[[:space:]]*input \\scan_in\[[0-9]+\] ;' "$netlist")
   outputs=$(grep -cE '^[[:space:]]*output \\scan_out\[[0-9]+\] ;' "$netlist")
+  if [ "$inputs" -eq 0 ] && [ "$outputs" -eq 0 ]; then
+    inputs=$(sed -nE "s/^[[:space:]]*input \[([0-9]+):0\] scan_in;/\1/p" "$netlist")
+    outputs=$(sed -nE "s/^[[:space:]]*output \[([0-9]+):0\] scan_out;/\1/p" "$netlist")
+    inputs=$(( ${inputs:--1} + 1 ))
+    outputs=$(( ${outputs:--1} + 1 ))
+    printf '    .scan_in(scan_in),\n    .scan_out(scan_out),\n' > "$work/scan_ports.svh"
+  else
+    for ((chain = 0; chain < chains; chain++)); do
+      printf '    .\\scan_in[%d] (scan_in[%d]),\n    .\\scan_out[%d] (scan_out[%d]),\n' $chain $chain $chain $chain
+    done > "$work/scan_ports.svh"
+  fi
   if [ "$inputs" -ne "$chains" ] || [ "$outputs" -ne "$chains" ]; then
     printf 'FAIL setup: the netlist has %d scan inputs and %d scan outputs for %d described chains\n0 passed, %d failed\n' \
       "$inputs" "$outputs" "$chains" "$chains"
     return 1
   fi
-  for ((chain = 0; chain < chains; chain++)); do
-    printf '    .\\scan_in[%d] (scan_in[%d]),\n    .\\scan_out[%d] (scan_out[%d]),\n' $chain $chain $chain $chain
-  done > "$work/scan_ports.svh"
 
   awk -v source="$description" -v parameters="$work/scan_chains.svh" -v tasks="$work/scan_flops.svh" "$generate" "$work/chains.txt"
 
