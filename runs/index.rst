@@ -66,3 +66,13 @@ One row for each run that decided something. Area is the synthesized or placed s
      - 74,222
      - 10,317
      - r04_fixed_outline_and_sram_pin_access.rst
+   * - R05
+     - GDS, views and whole sign-off run
+     - +0.7
+     - 0
+     - -6.9 (sign-off, SS)
+     - 0
+     - 2 (router, M4 spacing to an SRAM)
+     - 73,973
+     - 10,300
+     - r05_first_route_and_signoff.rst
