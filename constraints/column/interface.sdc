@@ -26,6 +26,9 @@ set axi_outputs [get_ports {s_axi_awready_* s_axi_wready_* s_axi_bvalid_* s_axi_
 set chain_inputs [get_ports chain_in_*]
 set chain_outputs [get_ports chain_out_*]
 
+# every copy ties bit 0 of both AXI responses low, because it answers OKAY or SLVERR only, and its Liberty has no arc to those pins
+set_case_analysis 0 [get_pins {u_eqa*/s_axi_bresp[0] u_eqa*/s_axi_rresp[0]}]
+
 set core_scan_inputs {}
 set core_scan_outputs {}
 set axi_scan_inputs {}

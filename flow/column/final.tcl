@@ -11,6 +11,27 @@ filler_placement $::env(COLUMN_FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# chain between the copies
+# the abutted pins need no wire, but extraction annotates only nets with wires, so each chain net gets a stub across
+# the seam that lies inside the two pins
+foreach net [$block getNets] {
+  if {![$net isConnectedByAbutment]} {
+    continue
+  }
+  lassign [$net getITerms] first second
+  set first_box [$first getBBox]
+  set second_box [$second getBBox]
+  set x [expr {([$first_box xMin] + [$first_box xMax]) / 2}]
+  set seam [expr {[$first_box yMin] == [$second_box yMax] ? [$first_box yMin] : [$first_box yMax]}]
+  set layer [[lindex [[lindex [[$first getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint $x [expr {$seam - [ord::microns_to_dbu 0.1]}]
+  $encoder addPoint $x [expr {$seam + [ord::microns_to_dbu 0.1]}]
+  $encoder end
+}
+
 # final files
 # the database and the DEF are written before extraction, which drops the router's patches
 set physical_only {}

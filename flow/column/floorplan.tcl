@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_libraries
-read_lefs
+read_lef $::env(COLUMN_TECH_LEF)
+foreach lef [concat $::env(COLUMN_CELL_LEFS) $::env(COLUMN_BLOCK_LEF)] {
+  read_lef $lef
+}
 read_verilog $build/synth.v
 link_design $::env(COLUMN_TOP)
 set block [ord::get_db_block]

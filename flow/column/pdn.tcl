@@ -18,9 +18,10 @@ define_pdn_grid -name column -voltage_domains CORE
 add_pdn_stripe -grid column -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid column -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 straps
-# one pair runs down the middle of each side margin, and the end margins get pairs at the M5 pitch, except over the
-# band of chain pins, where M5 carries signals
+# M7 straps
+# one pair runs down the middle of each side margin, and the end margins get pairs at the M7 pitch, except over the
+# band of chain pins. M7 is used rather than M5, because stacked vias from M5 to M8 would need M6 and M7 pads that
+# the deck rejects (M6 too tall, V7 not enclosed).
 set chain_start $die_width
 set chain_end 0.0
 foreach bterm [$block getBTerms] {
@@ -30,15 +31,17 @@ foreach bterm [$block getBTerms] {
     set chain_end [expr {max($chain_end, [ord::dbu_to_microns [$box xMax]])}]
   }
 }
-set m5_pair [expr {2 * 0.12 + 0.072}]
-set m5_offsets [list [expr {($side_margin - $m5_pair) / 2.0}] [expr {$die_width - ($side_margin + $m5_pair) / 2.0}]]
-for {set x [expr {$side_margin + $::env(COLUMN_M5_PITCH) / 2.0}]} {$x + $m5_pair < $die_width - $side_margin} {set x [expr {$x + $::env(COLUMN_M5_PITCH)}]} {
-  if {$x + $m5_pair < $chain_start - 1.0 || $x > $chain_end + 1.0} {
-    lappend m5_offsets $x
+set m7_width 0.16
+set m7_spacing 0.096
+set m7_pair [expr {2 * $m7_width + $m7_spacing}]
+set m7_offsets [list [expr {($side_margin - $m7_pair) / 2.0}] [expr {$die_width - ($side_margin + $m7_pair) / 2.0}]]
+for {set x [expr {$side_margin + $::env(COLUMN_M7_PITCH) / 2.0}]} {$x + $m7_pair < $die_width - $side_margin} {set x [expr {$x + $::env(COLUMN_M7_PITCH)}]} {
+  if {$x + $m7_pair < $chain_start - 1.0 || $x > $chain_end + 1.0} {
+    lappend m7_offsets $x
   }
 }
-foreach x $m5_offsets {
-  add_pdn_stripe -grid column -layer M5 -width 0.12 -spacing 0.072 -pitch $die_width -offset [format %.3f $x] -number_of_straps 1
+foreach x $m7_offsets {
+  add_pdn_stripe -grid column -layer M7 -width $m7_width -spacing $m7_spacing -pitch $die_width -offset [format %.3f $x] -number_of_straps 1
 }
 
 # M8 straps
@@ -51,9 +54,10 @@ set span [expr {$die_height - 2 * $end_margin}]
 set m8_count [expr {int(($span - 2.0 - $m8_pair) / $m8_pitch) + 1}]
 set m8_offset [expr {$end_margin + ($span - ($m8_count - 1) * $m8_pitch - $m8_pair) / 2.0}]
 add_pdn_stripe -grid column -layer M8 -width $m8_width -spacing [format %.3f $m8_spacing] -pitch $m8_pitch -offset [format %.3f $m8_offset] -number_of_straps $m8_count
-set end_pair [expr {2 * 0.9 + 0.8}]
+# the deck wants 1 um between M8 edges longer than 1 um, so the end pair is narrow and 1 um apart
+set end_pair [expr {2 * 0.8 + 1.0}]
 foreach y [list [expr {($end_margin - $end_pair) / 2.0}] [expr {$die_height - ($end_margin + $end_pair) / 2.0}]] {
-  add_pdn_stripe -grid column -layer M8 -width 0.9 -spacing 0.8 -pitch $die_height -offset [format %.3f $y] -number_of_straps 1
+  add_pdn_stripe -grid column -layer M8 -width 0.8 -spacing 1.0 -pitch $die_height -offset [format %.3f $y] -number_of_straps 1
 }
 
 # M9 straps
@@ -65,10 +69,10 @@ set m9_offset [expr {($die_width - ($m9_count - 1) * $m9_pitch - 2 * $m9_width -
 add_pdn_stripe -grid column -layer M9 -width $m9_width -spacing [format %.3f $m9_spacing] -pitch $m9_pitch -offset [format %.3f $m9_offset] -number_of_straps $m9_count
 
 add_pdn_connect -grid column -layers {M1 M2}
-add_pdn_connect -grid column -layers {M2 M5}
-# pdngen's default via arrays between M6 and M8 leave less than the deck's cut spacing, and those between M8 and M9
-# break the stream's via shapes, so both get a wider cut pitch
-add_pdn_connect -grid column -layers {M5 M8} -cut_pitch 0.078
+# pdngen's default via arrays leave less than the deck's cut spacing on V6 and V7, and break the stream's via shapes
+# between M8 and M9, so all three get a wider cut pitch
+add_pdn_connect -grid column -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid column -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid column -layers {M8 M9} -cut_pitch 0.114
 
 # copies

@@ -19,13 +19,6 @@ proc read_libraries {} {
   }
 }
 
-proc read_lefs {} {
-  read_lef $::env(COLUMN_TECH_LEF)
-  foreach lef [concat $::env(COLUMN_CELL_LEFS) $::env(COLUMN_BLOCK_LEF)] {
-    read_lef $lef
-  }
-}
-
 # copies of the block, north first
 proc block_copies {} {
   set copies {}
