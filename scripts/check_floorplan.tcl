@@ -148,8 +148,8 @@ proc column {insts orient face} {
     if {[[$inst getBBox] xMin] != [[$first getBBox] xMin]} {
       lappend problems "$name is out of its column"
     }
-    if {$previous ne "" && [[$previous getBBox] yMin] != [[$inst getBBox] yMax]} {
-      lappend problems "$name does not touch [plain [$previous getName]]"
+    if {$previous ne "" && [[$previous getBBox] yMin] - [[$inst getBBox] yMax] != [ord::microns_to_dbu $::env(SRAM_STACK_GAP)]} {
+      lappend problems "$name is not $::env(SRAM_STACK_GAP) um below [plain [$previous getName]]"
     }
     set previous $inst
   }

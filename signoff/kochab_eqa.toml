@@ -67,6 +67,19 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "axi_rst_n"
 driver = "BUFx2_ASAP7_75t_L"
 
+# scan ports in the functional mode, where they carry nothing, keep the whole cycle
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+load_ff = 10
+
 # scan shift: the tester's budgets are far inside the 10 ns period, so the abutted twin's figures bound every port
 [[timing.port]]
 name = "*"
