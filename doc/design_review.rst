@@ -54,7 +54,7 @@ Findings of the first review
      - With the DSP idle through reset, gated trees get no clock and keep power-up values, so a coefficient valid stays unknown.
      - high
      - Every clock gate is open while its domain is in reset and while its unit has work in flight.
-     - four-state reset simulation (``scripts/reset_xcheck.sh``, passes, but with idle inputs it does not see a gate held closed through reset); gate-level simulation from all ones not run yet
+     - four-state reset simulation (``scripts/reset_xcheck.sh``, passes, but with idle inputs it does not see a gate held closed through reset); gate-level simulation of the routed block could not run in R05 (escaped ports) and waits for R06, while the column's gate-level simulation passed 24 of 24 items on R05's views
    * - DR-9
      - Under sustained bursts the histogram read ports are always busy, so the eye scan never starts. Banks with different sources summed bin by bin show every level twice.
      - medium
@@ -69,27 +69,27 @@ Findings of the first review
      - A 768-bit snapshot crossing the histogram column on M6 alone takes most of the tracks over the column.
      - medium
      - The store and its writer sit beside the correlator, and only a 64-bit write port crosses. The floorplan counts the nets that cross each macro column.
-     - trial global route of the first placement (run R02): no overflow, 21.7% of the tracks used
+     - trial global route of the first placement (run R02): no overflow, 21.7% of the tracks used; run R05 routed with no overflow and two violations, both at the SRAMs' lowest pins
    * - DR-12
      - Core-to-AXI paths with the clock pins on opposite edges and separate chip trees miss hold by about 40 ps.
      - high
      - The clock pins sit side by side, the integration notes allow 50 ps between their edges, and the constraints add 50 ps of uncertainty between the clocks.
-     - hold at FF of the crossing paths, and the column's flat run (not run yet)
+     - run R05: sign-off hold of the block met on every crossing path at SS, TT and FF; the column's flat run (``make flat-timing``) times the west and chain pins only
    * - DR-13
      - A south-edge register of one copy drives a north-edge register of the next over a few microns and misses hold at FF.
      - high
      - Minimum input and output delays are 0 ps from the mean clock arrival on every port, and port registers stay within 30 ps of the mean.
-     - flat hold at FF across the column (not run yet)
+     - run R05 column: hold between copies met by 65 ps at FF in the column's sign-off and by 43.6 ps flat; the column's own port budgets miss (``signoff/pending``)
    * - DR-14
      - Views written without derates are optimistic and views written with them are derated twice, so the 10 ps match fails either way.
      - medium
      - The OCV treatment of the views is settled against flat timing of the first routed column before the views are frozen.
-     - three-instance model check (not run yet)
+     - run R05 column, ``make flat-timing``: the views are 14 to 16 ps optimistic for setup at SS and 21 to 24 ps for hold at FF between copies, a miss that stands open
    * - DR-15
      - The 0.8% and 1.2% split of the 2% drop leaves the block's share unused and the column's missed.
      - medium
      - The column is fed at a stated bump pitch and the split is set again from the measured drops at RTL freeze, keeping the 2% sum.
-     - IR drop at both levels (not run yet)
+     - not measured: the block's drop could not be computed in R05, and the column's counted each copy at 0 W (``signoff/pending``)
 
 Cases of the second review
 --------------------------

@@ -76,3 +76,13 @@ One row for each run that decided something. Area is the synthesized or placed s
      - 73,973
      - 10,300
      - r05_first_route_and_signoff.rst
+   * - R05 column
+     - GDS and sign-off run
+     - -319.4 (port paths)
+     - -11,818
+     - -361.5 (port paths, SS)
+     - 0
+     - 0 (router)
+     - column cells only
+     - 
+     - r05_column_first_layout.rst

@@ -52,11 +52,25 @@ The sign-off run, in its own words for each check that did not pass::
         fail slew/func/FF: 18 pins over; worst _095890_/A2 0.3318 ns (at most 0.32)
     FAIL  slack        30 of 36 items passed
         fail hold/func/SS: -0.006905 ns (at least 0), scan_in[9] to bank_read_data[48]_reg/SI; 1 of 18775 endpoints miss
+    FAIL  sdc          17 of 21 items passed
+        fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 14 more: no [[timing.port]] gives input_ns
+    FAIL  rtl          4 of 6 items passed
+        fail registers: 2600 of 9337 registers' next states differ from the RTL: u_chain.insert_data[10], ...
+        fail macros: 240 of 809 macro inputs differ from the RTL: u_hist3.u_ram.u_macro/raddr_in[0], ...
+    FAIL  routing      5 of 6 items passed
+        fail rules/Metal_Spacing/M4: 2 in .../routing/violations.txt: inst:u_store.u_corr_ram1.u_macro and responses[0] at 99.276 155.352 um, ...
+    ERROR record       0 of 1 items passed
+        error run: runs/signoff.csv has no row for kochab_eqa: run once with --record, and commit it
+    SIGNOFF FAIL kochab_eqa (not signed off): 18 passed; failed: gatesim, rtl, structure, crossings, routing, power, ir, slack, electrical, sdc, record
 
-Setup was met in both modes at every corner. Lock, size, design, placement, bench, coverage, grid, equivalence, macros, LVS, parasitics and corners passed. The causes and fixes:
+Setup was met in both modes at every corner (+0.7 ps at SS). Lock, size, design, placement, bench, coverage, mutants, grid, equivalence, macros, LVS, DRC, parasitics, corners, clocks, constrained, exceptions and goals passed. The causes and fixes:
 
 - Gate-level simulation, power and IR drop could not run, because synthesis split each port into escaped one-bit ports. Synthesis now splits internal buses only (run R06).
+- The comparison of the routed netlist with the RTL found 2,600 registers and 240 SRAM inputs unequal, starting at registers fed from the ports. The escaped one-bit ports leave the RTL's bus inputs unmatched, which is the likely cause, but this is not shown until a run with bus ports (R06). The equivalence of the synthesized and the final netlist passed.
 - The unread AXI address and protection bits and the constant response bit 0 follow the interface, and are now listed with their reasons. The shift-mode reset crossing matched nothing, since the tool does not search the shift mode, and was dropped.
+- The scan ports had functional-mode budgets in the SDC (the whole cycle) and none in the configuration; they are now listed. These configuration changes have not yet been judged by a run.
+- The two routing violations are the bank-junction spacing described above.
+- The record check needs a recorded run (``--record``), left for a run without port errors.
 - The slew misses (24 pins at SS, by up to 33 ps) and the one hold miss (a scan input to the first flop of chain 9, by 7 ps) are what the ECO stage repairs. Its first attempt crashed in OpenSTA's fanout count (fixed), and the second was stopped to free memory for R06, so these misses stand for this database.
 
 The project's own checks on this database: ``make scan-shift`` passed on all 17 chains of the routed netlist (its bad-input test caught 3 of 3), ``make vt-mix`` counted 250 SLVT cells of 73,973 (0.34%), and ``make clock-targets`` passed with the figures above. The layout picture in ``doc/images/layout.png`` is this run's routed database.
