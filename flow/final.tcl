@@ -72,14 +72,14 @@ foreach line [split [read $stitched] \n] {
   }
 }
 close $stitched
-set ports [dict create]
+set port_terms [dict create]
 foreach bterm [$block getBTerms] {
-  dict set ports [string map {\\ {}} [$bterm getName]] $bterm
+  dict set port_terms [string map {\\ {}} [$bterm getName]] $bterm
 }
 set traced [open $build/reports/scan_chains_final.txt w]
 set problems 0
 dict for {chain expected} $chains {
-  set net [[dict get $ports "scan_in\[$chain\]"] getNet]
+  set net [[dict get $port_terms "scan_in\[$chain\]"] getNet]
   set parity 0
   set position 0
   while {1} {
