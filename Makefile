@@ -62,10 +62,12 @@ signoff:
 
 # flat timing of the column against the block's Liberty views, after its check on bad inputs
 FLAT_TIMING_OUT ?= build/flat_timing
-.PHONY: flat-timing
-flat-timing:
-	FLAT_TIMING_TEST_OUT=$(FLAT_TIMING_OUT)/tests tests/flat_timing/run.sh
+.PHONY: flat-timing flat-timing-test
+flat-timing: flat-timing-test
 	FLAT_TIMING_OUT=$(FLAT_TIMING_OUT) PLATFORM_DIR=$(PLATFORM_DIR) VT_FLAVORS='$(VT_FLAVORS)' MACROS='$(MACROS)' scripts/flat_timing.sh
+
+flat-timing-test:
+	FLAT_TIMING_TEST_OUT=$(FLAT_TIMING_OUT)/tests tests/flat_timing/run.sh
 
 # four-state reset simulation, and its check on a copy with a reset removed
 xcheck:

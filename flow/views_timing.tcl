@@ -31,8 +31,10 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/${top}_$corner.spef
 read_spef $views/${top}_$corner.spef
 
-# constraints without driving cells
-# write_timing_model would count the clock port's driving cell into every arc, so the run-time copy drops it
+# constraints without driving cells, loads or port budgets
+# write_timing_model would count the driving cells into the arcs and the port loads into every output arc on top of
+# the load axis of its tables, so the run-time copy drops them; it sets the port budgets aside itself, and the derating
+# below puts delays of its own on the inputs
 set copies $build/views_sdc
 file mkdir $copies
 foreach name {common flow} {
@@ -40,12 +42,103 @@ foreach name {common flow} {
   set text [read $source]
   close $source
   set copy [open $copies/kochab_eqa.$name.sdc w]
-  puts -nonewline $copy [regsub -all -line {^set_driving_cell .*$} $text {}]
+  puts -nonewline $copy [regsub -all -line {^set_(driving_cell|load|input_delay|output_delay) .*$} $text {}]
   close $copy
 }
 set ::clock_tree_built 1
 read_sdc $copies/kochab_eqa.flow.sdc
 set_clock_latency -source 0 [all_clocks]
 
+# input edges
+# the arcs have no input slew axis, so every input, the clocks too, gets the edge of the constraints' driving cell
+# (BUFx2_ASAP7_75t_L at 10 ps in and 1.44 fF out in the kit's tables), which is close to what the column's leaf
+# buffers and the next copy's output buffers deliver
+lassign [dict get {SS {13.9 12.4} TT {9.3 8.4} FF {6.9 6.5}} $corner] rise fall
+set_input_transition -rise $rise [all_inputs]
+set_input_transition -fall $fall [all_inputs]
+
 # the scan enable is left free, so that one view carries the functional and the shift arcs
-write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+set lib_file $views/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $lib_file
+
+# derated setup and hold arcs
+# write_timing_model sets the derating aside, so a check arc lacks the late data path and the early capture clock (or
+# the reverse for hold), and the column's derating scales delay arcs only. Each check arc therefore gets the change
+# of its input's worst slack when the derating is taken away, with the input launched at the edge of the arc's clock.
+set inputs [all_inputs -no_clocks]
+set clocks [all_clocks]
+# paths between the clocks are cut, so that each pass sees the arcs of its own clock only
+foreach clock $clocks {
+  foreach other $clocks {
+    if {$other ne $clock} {
+      set_false_path -from $clock -to $other
+    }
+  }
+}
+proc input_slacks {state} {
+  foreach clock $::clocks {
+    set_input_delay 0 -clock $clock $::inputs
+    foreach port $::inputs {
+      set name [string map {\\ {}} [get_full_name $port]]
+      foreach {check min_max} {setup max hold min} {
+        foreach edge {rise fall} {
+          dict set ::slacks $state [get_name $clock] $name $check $edge [get_property $port slack_${min_max}_$edge]
+        }
+      }
+    }
+    unset_input_delay -clock $clock $::inputs
+  }
+}
+set slacks {}
+input_slacks derated
+unset_timing_derate
+input_slacks plain
+
+# rewrite the check values of the written model
+set source [open $lib_file]
+set lines [split [read $source] \n]
+close $source
+set raised 0
+set largest 0.0
+set pin ""
+set related ""
+set check ""
+set edge ""
+set text {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("(.*)"\)\s*\{} $line -> name]} {
+    set pin [string map {\\ {}} $name]
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set related ""
+    set check ""
+    set edge ""
+  } elseif {[regexp {related_pin\s*:\s*"(\w+)"} $line -> related]} {
+  } elseif {[regexp {timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $line -> check]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+  } elseif {$check ne "" && $edge ne "" && [regexp {^(\s*values\(")([-+0-9.eE]+)("\);.*)$} $line -> head value tail]} {
+    set found {}
+    foreach state {plain derated} {
+      set slack ""
+      if {[dict exists $slacks $state $related $pin $check $edge]} {
+        set slack [dict get $slacks $state $related $pin $check $edge]
+      }
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        error "$pin has a $check arc at $related ($edge) and no $check slack $state"
+      }
+      lappend found $slack
+    }
+    set change [expr {[lindex $found 0] - [lindex $found 1]}]
+    if {$change < 0} {
+      error "$check of $pin at $related ($edge) gains [format %.2f [expr {-$change}]] ps from the derating"
+    }
+    set line "$head[format %.5f [expr {$value + $change}]]$tail"
+    set largest [expr {max($largest, $change)}]
+    incr raised
+    set edge ""
+  }
+  lappend text $line
+}
+set copy [open $lib_file w]
+puts -nonewline $copy [join $text \n]
+close $copy
+puts "derating: $raised check values raised, by up to [format %.1f $largest] ps"

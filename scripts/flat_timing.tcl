@@ -70,9 +70,10 @@ if {$view eq "compare"} {
       foreach line [split [string trim [read_text $path]] \n] {
         if {[regexp {^# (\w+) (.*)$} $line -> key value]} {
           dict set settings $key $value
-        } elseif {[regexp {^(\w+),(\w+),(\S+),(-?[0-9]+\.[0-9]+|untimed)$} $line -> copy group pin slack]} {
-          dict set slacks($side) $pin [list $copy $group $slack]
-        } elseif {$line ne "copy,group,pin,slack_ps"} {
+        } elseif {[regexp {^(\w+),(\w+),(\S+),(input|output),(\w+|-),(-?[0-9]+\.[0-9]+|untimed)$} $line -> \
+                     copy group pin direction budget slack]} {
+          dict set slacks($side) $pin [list $copy $group $slack $direction $budget]
+        } elseif {$line ne "copy,group,pin,direction,budget,slack_ps"} {
           fail "$path: unparsed line: $line"
         }
       }
@@ -84,13 +85,39 @@ if {$view eq "compare"} {
           lappend misses "$corner $side session: $key [dict get $settings $key]"
         }
       }
+      set references($side) {}
       dict for {key value} $settings {
         if {[string match reference_* $key]} {
+          if {![regexp {^(\S+) at (-?[0-9]+\.[0-9]+) ps$} $value -> label arrival]} {
+            fail "$path: unparsed reference: $value"
+          }
+          dict set references($side) [string range $key 10 end] $arrival
           lappend notes "$corner $side, [string range $key 10 end] referenced to $value"
         } elseif {$key eq "extra_sdc"} {
           lappend misses "$corner $side session: constraints added from $value"
         }
       }
+    }
+
+    # port budgets on the flat session's reference
+    # the flat session finds its reference register inside a copy and the abstract one only the copies' clock pins, so
+    # the abstract slack of a pin whose far side is a column port is moved by the difference of the two arrivals, late
+    # ones for setup and early ones for hold, which is all that the reference changes on such a path
+    set shifts {}
+    foreach clock [lsort -unique [lmap entry [dict values $slacks(flat)] {lindex $entry 4}]] {
+      if {$clock eq "-"} {
+        continue
+      }
+      foreach side {flat abstract} {
+        if {![dict exists $references($side) $clock]} {
+          fail "the $side result at $corner has no reference for $clock, which its port budgets need"
+        }
+      }
+      set shift [expr {[dict get $references(flat) $clock] - [dict get $references(abstract) $clock]}]
+      dict set shifts $clock $shift
+      set moved [expr {$check eq "setup" ? -$shift : $shift}]
+      lappend notes [format "%s %s, abstract slacks at port pins moved by %+.1f ps on inputs and %+.1f ps on outputs" \
+        $corner $clock $moved [expr {-$moved}]]
     }
     foreach pin [dict keys $slacks(abstract)] {
       if {![dict exists $slacks(flat) $pin]} {
@@ -105,8 +132,15 @@ if {$view eq "compare"} {
       if {![dict exists $slacks(abstract) $pin]} {
         fail "$pin is in the flat result at $corner and not in the abstract one"
       }
-      lassign $entry copy group flat
-      set abstract [lindex [dict get $slacks(abstract) $pin] 2]
+      lassign $entry copy group flat direction budget
+      lassign [dict get $slacks(abstract) $pin] - - abstract abstract_direction abstract_budget
+      if {"$abstract_direction $abstract_budget" ne "$direction $budget"} {
+        fail "$pin at $corner is $direction with budget $budget flat and $abstract_direction with budget $abstract_budget abstract"
+      }
+      if {$budget ne "-" && $abstract ne "untimed"} {
+        set shift [dict get $shifts $budget]
+        set abstract [expr {($check eq "setup") == ($direction eq "output") ? $abstract + $shift : $abstract - $shift}]
+      }
       set key "$copy $group"
       if {$key ni $groups} {
         lappend groups $key
@@ -397,7 +431,8 @@ if {$extra_sdc ne ""} {
 }
 
 # worst slack through each chain and west pin of every copy
-# flat, that is the worst slack at the leaf loads on the far side of the block's pin, and abstract, at the pin itself
+# flat, that is the worst slack at the leaf loads on the far side of the block's pin, and abstract, at the pin itself;
+# the budget is the clock of the column port that the pin faces, or - where it faces another copy
 set csv [open $work.csv.new w]
 puts $csv "# parasitics [expr {$parasitics ? {yes} : {no}}]"
 puts $csv "# clock_tree_built $::clock_tree_built"
@@ -409,8 +444,10 @@ foreach name [lsort [array names ::clock_arrival::chosen]] {
   set arrival [get_property $::clock_arrival::chosen($name) arrival_${path_delay}_rise]
   puts $csv "# reference_$clock $label at [format %.1f $arrival] ps"
 }
-puts $csv "copy,group,pin,slack_ps"
+puts $csv "copy,group,pin,direction,budget,slack_ps"
 set groups {chain_in chain_in_* chain_out chain_out_* dsp_in dsp_obs_* dsp_out {dsp_lane_sel* dsp_coef_*}}
+# the column's constraints budget the chain and west ports on clk
+set port_clock clk
 foreach copy $copies {
   foreach {group patterns} $groups {
     set pins [get_pins -quiet [lmap pattern $patterns {string cat $copy/ $pattern}]]
@@ -418,21 +455,31 @@ foreach copy $copies {
       fail "$copy has no $group pins"
     }
     foreach pin $pins {
+      set direction [sta::pin_direction $pin]
+      set inward [expr {$direction eq "input"}]
+      set budget $port_clock
       set ends {}
-      if {$view eq "flat"} {
-        set inward [expr {[sta::pin_direction $pin] eq "input"}]
-        set connected [$pin connected_pin_iterator]
-        while {[$connected has_next]} {
-          set other [$connected next]
-          if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
-            set inside [expr {[$other is_leaf] && [string match $copy/* [get_full_name $other]]}]
-            if {$inside == $inward} {
-              lappend ends $other
+      set connected [$pin connected_pin_iterator]
+      while {[$connected has_next]} {
+        set other [$connected next]
+        if {![$other is_leaf] && ![$other is_top_level_port]} {
+          continue
+        }
+        set name [get_full_name $other]
+        set inside [expr {[$other is_leaf] && [string match $copy/* $name]}]
+        if {$view eq "flat" && [$other is_load] && $inside == $inward} {
+          lappend ends $other
+        }
+        if {!$inside && ($inward ? [$other is_driver] : [$other is_load])} {
+          foreach neighbour $copies {
+            if {$neighbour ne $copy && [string match $neighbour/* $name]} {
+              set budget -
             }
           }
         }
-        $connected finish
-      } else {
+      }
+      $connected finish
+      if {$view eq "abstract"} {
         set ends [list $pin]
       }
       set worst untimed
@@ -445,7 +492,7 @@ foreach copy $copies {
       if {$worst ne "untimed"} {
         set worst [format %.3f $worst]
       }
-      puts $csv "$copy,$group,[get_full_name $pin],$worst"
+      puts $csv "$copy,$group,[get_full_name $pin],$direction,$budget,$worst"
     }
   }
 }

@@ -17,6 +17,13 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# a copy's view gives each clock-to-output arc the delay of its late path, which sees the top of the kit's pin
+# capacitance ranges and is up to 4.5% slower than the early one (run R05, SS), so the early derate of the views takes
+# that off for hold: 0.95 x (1 - 0.045) = 0.907, rounded down; flat, no view is read and the copies keep 0.95
+set block_views [get_lib_cells -quiet */kochab_eqa]
+if {[llength $block_views]} {
+  set_timing_derate -early 0.905 -cell_delay $block_views
+}
 
 # port groups
 set dsp_inputs [get_ports dsp_obs_*]

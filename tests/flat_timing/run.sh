@@ -48,6 +48,37 @@ else
   failed=1
 fi
 
+# a result without the reference that its port budgets need must fail
+rm -rf "$out/no_reference"
+mkdir -p "$out/no_reference"
+grep -v '^# reference_clk ' "$out/reference/SS_abstract.csv" > "$out/no_reference/SS_flat.csv"
+cp "$out/reference/SS_abstract.csv" "$out/no_reference/SS_abstract.csv"
+FLAT_TIMING_OUT=$out/no_reference FLAT_TIMING_CORNERS=SS FLAT_TIMING_STEPS=compare "$check" > "$out/no_reference.log" 2>&1
+status=$?
+if [ "$status" -ne 0 ] && grep -q "^FAIL .*the flat result at SS has no reference for clk" "$out/no_reference.log"; then
+  echo "PASS flat_timing test: a result without a reference fails"
+else
+  tail -3 "$out/no_reference.log"
+  echo "FAIL flat_timing test: a result without a reference gave exit status $status"
+  failed=1
+fi
+
+# a pin that faces a port on one side and another copy on the other must fail
+rm -rf "$out/budget"
+mkdir -p "$out/budget"
+sed 's/^\(u_eqa1,chain_in,u_eqa1\/chain_in_valid,input\),-,/\1,clk,/' "$out/reference/SS_abstract.csv" > "$out/budget/SS_flat.csv"
+cp "$out/reference/SS_abstract.csv" "$out/budget/SS_abstract.csv"
+FLAT_TIMING_OUT=$out/budget FLAT_TIMING_CORNERS=SS FLAT_TIMING_STEPS=compare "$check" > "$out/budget.log" 2>&1
+status=$?
+if ! cmp -s "$out/budget/SS_flat.csv" "$out/budget/SS_abstract.csv" && [ "$status" -ne 0 ] && \
+    grep -q "^FAIL .*u_eqa1/chain_in_valid at SS is input with budget clk flat and input with budget - abstract" "$out/budget.log"; then
+  echo "PASS flat_timing test: a pin with different budgets fails"
+else
+  tail -3 "$out/budget.log"
+  echo "FAIL flat_timing test: a pin with different budgets gave exit status $status"
+  failed=1
+fi
+
 # a missing block SPEF must stop the flat session
 rm -rf "$out/no_spef"
 FLAT_TIMING_OUT=$out/no_spef FLAT_TIMING_CORNERS=SS FLAT_TIMING_STEPS="flat compare" BLOCK_SPEF=$out/no_spef/missing.spef \
