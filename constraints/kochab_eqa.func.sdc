@@ -7,17 +7,21 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] kochab_eqa.common.sdc]
 
 # scan ports
-# scan_in and scan_out carry data only while scan_en is high and get their budgets in the shift mode, so here they keep a whole cycle
+# scan_in and scan_out carry data only while scan_en is high, so here they take the chain ports' budget, which bounds a capture from the chip's scan wiring
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_clock 0 [get_ports $core_scan_inputs]
-set_output_delay {*}$core_clock 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$axi_clock 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$axi_clock 0 [get_ports {scan_out[16]}]
+set_input_delay {*}$core_clock -max 330 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_clock -max 330 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$axi_clock -max 330 [get_ports {scan_in[16]}]
+set_input_delay {*}$axi_clock -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$axi_clock -max 330 [get_ports {scan_out[16]}]
+set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[16]}]
 
 # resets
 # each reset is referenced to its own domain, and the exceptions below then replace the cycle check

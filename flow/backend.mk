@@ -53,13 +53,13 @@ stage_settings.drt = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DRT_END_ITERATION
 stage_settings.final = FILL_CELLS PHYSICAL_ONLY_CELLS
 stage_settings.gds = GDS_FILES GDS_ALLOW_EMPTY
 stage_settings.views = VIEW_CORNERS RCX_RULES PHYSICAL_ONLY_CELLS
-stage_inputs.scan_stitch = $(FLOW_BUILD)/place.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan_stitch.tcl $(wildcard constraints/*.sdc)
-stage_inputs.cts = $(FLOW_BUILD)/scan_stitch.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/stage_report.tcl $(wildcard constraints/*.sdc)
-stage_inputs.grt = $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/grt_image.tcl $(wildcard constraints/*.sdc)
-stage_inputs.drt = $(FLOW_BUILD)/grt.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/drt.tcl $(wildcard constraints/*.sdc)
-stage_inputs.final = $(FLOW_BUILD)/drt.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_BUILD)/reports/scan_chains.txt $(wildcard constraints/*.sdc)
+stage_inputs.scan_stitch = $(FLOW_BUILD)/place.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_SDC)
+stage_inputs.cts = $(FLOW_BUILD)/scan_stitch.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_SDC)
+stage_inputs.grt = $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/grt_image.tcl $(FLOW_SDC)
+stage_inputs.drt = $(FLOW_BUILD)/grt.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/drt.tcl $(FLOW_SDC)
+stage_inputs.final = $(FLOW_BUILD)/drt.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_BUILD)/reports/scan_chains.txt $(FLOW_SDC)
 stage_inputs.gds = $(FLOW_BUILD)/final.odb $(FLOW_DIR)/gds.py
-stage_inputs.views = $(FLOW_BUILD)/final.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_timing.tcl $(wildcard constraints/*.sdc)
+stage_inputs.views = $(FLOW_BUILD)/final.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_timing.tcl $(FLOW_SDC) $(VIEW_SDC)
 $(foreach stage,scan_stitch cts grt drt final gds views,$(eval $(call stage_signature,$(stage))))
 
 backend_stage = @echo $(1): $(FLOW_BUILD)/$(1).odb; start=$$(date +%s); \

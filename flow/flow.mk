@@ -88,6 +88,9 @@ flow_env = env $(foreach name,$(flow_settings) $(flow_lists),$(name)='$(strip $(
 
 # stage signatures
 # a stage reruns only when its scripts, its settings or its input database change in content
+# the stages read the flow's constraints, and the views the functional mode's too
+FLOW_SDC = constraints/$(DESIGN_TOP).flow.sdc constraints/$(DESIGN_TOP).common.sdc
+VIEW_SDC = constraints/$(DESIGN_TOP).func.sdc
 stage_settings.synth = DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES SYNTH_VT DONT_USE_CELLS SYNTH_CLOCK_PS SYNTH_ADDER_MAP ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL TIELO_CELL PASS_BUFFER
 stage_settings.floorplan = VT_FLAVORS DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CHANNEL_WIDTH EAST_WIDTH MACRO_HALO SRAM_STACK_GAP KEEPOUT_SIZE TAP_CELL TAP_DISTANCE
 stage_settings.pdn = KEEPOUT_SIZE CHAIN_BAND_X PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_M6_OFFSET PDN_M7_PITCH PDN_M7_OFFSET
@@ -98,8 +101,8 @@ stage_inputs.synth = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_DIR)/synth.tcl
 stage_inputs.floorplan = $(FLOW_BUILD)/synth.v $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl
 stage_inputs.pdn = $(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/pdn.tcl
 stage_inputs.scan = $(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl
-stage_inputs.gplace = $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/global_place.tcl $(wildcard constraints/*.sdc)
-stage_inputs.place = $(FLOW_BUILD)/gplace.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(wildcard constraints/*.sdc)
+stage_inputs.gplace = $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/global_place.tcl $(FLOW_SDC)
+stage_inputs.place = $(FLOW_BUILD)/gplace.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_SDC)
 
 define stage_signature
 $(FLOW_BUILD)/$(1).sig: $(stage_inputs.$(1)) flow-force | $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports

@@ -7,10 +7,11 @@ design = "designs/eqa_column.json"
 # the two clocks come from one PLL at a fixed 2:1 phase
 related_clocks = [["clk", "axi_clk"]]
 
-# the column's build and the block's stream; a rehearsal sets both with -D
+# the column's build, the block's stream and the block's whole run, whose power each copy draws; a rehearsal sets them with -D
 [vars]
 column_build = "build/eqa_column"
 block_gds = "build/kochab_eqa/final.gds"
+block_report = "build/signoff_block/report.json"
 
 [files]
 synth = "$column_build/synth.v"
@@ -90,6 +91,7 @@ name = "kochab_eqa"
 lef = "$column_build/views/kochab_eqa.lef"
 gds = "$block_gds"
 lib = { slow = "$column_build/views/kochab_eqa_SS.lib", typical = "$column_build/views/kochab_eqa_TT.lib", fast = "$column_build/views/kochab_eqa_FF.lib" }
+report = "$block_report"
 
 # the block's SRAMs, which its GDS holds
 # the platform's fakeregfile model has other ports than its LEF, and the fakeram model ORs writes

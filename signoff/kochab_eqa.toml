@@ -67,17 +67,17 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "axi_rst_n"
 driver = "BUFx2_ASAP7_75t_L"
 
-# scan ports in the functional mode, where they carry nothing, keep the whole cycle
+# scan ports in the functional mode, where they carry nothing, take the chain ports' budget
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.330]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.330]
 load_ff = 10
 
 # scan shift: the tester's budgets are far inside the 10 ns period, so the abutted twin's figures bound every port
