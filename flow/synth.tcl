@@ -19,6 +19,14 @@ foreach define $::env(RTL_DEFINES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# memories to flops
+# mapped before synth, because its opt_mem drops the constant bits 7:5 of u_chain.summary and
+# renumbers the rest, and the flops would then carry the names of other RTL bits
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis
 # no full-adder extraction and no early abc, since the kit's adder cells and a second mapping were slower at this clock
 synth -top $top -flatten -noabc -extra-map $::env(SYNTH_ADDER_MAP)

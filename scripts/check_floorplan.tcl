@@ -41,8 +41,12 @@ result outline $problems "$die_width x $die_height um"
 
 # utilization
 # cells, taps and macros over the core; repair may add a few points to the floorplan's target
+# fillers are left out, so that a final database reads like a placed one
 set area 0.0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   set box [$inst getBBox]
   set area [expr {$area + [um [$box getDX]] * [um [$box getDY]]}]
 }
