@@ -54,7 +54,7 @@ Findings of the first review
      - With the DSP idle through reset, gated trees get no clock and keep power-up values, so a coefficient valid stays unknown.
      - high
      - Every clock gate is open while its domain is in reset and while its unit has work in flight.
-     - four-state reset simulation (``scripts/reset_xcheck.sh``, passes, but with idle inputs it does not see a gate held closed through reset); gate-level simulation of the routed block could not run in R05 (escaped ports) and waits for R06, while the column's gate-level simulation passed 24 of 24 items on R05's views
+     - four-state reset simulation (``scripts/reset_xcheck.sh``, passes, but with idle inputs it does not see a gate held closed through reset); the sign-off's gate-level simulation from random start states passed 24 of 24 items on run R06's synthesized and routed netlists and on the R06 column
    * - DR-9
      - Under sustained bursts the histogram read ports are always busy, so the eye scan never starts. Banks with different sources summed bin by bin show every level twice.
      - medium
@@ -69,27 +69,27 @@ Findings of the first review
      - A 768-bit snapshot crossing the histogram column on M6 alone takes most of the tracks over the column.
      - medium
      - The store and its writer sit beside the correlator, and only a 64-bit write port crosses. The floorplan counts the nets that cross each macro column.
-     - trial global route of the first placement (run R02): no overflow, 21.7% of the tracks used; run R05 routed with no overflow and two violations, both at the SRAMs' lowest pins
+     - trial global route of the first placement (run R02): no overflow, 21.7% of the tracks used; run R06 routed with no overflow (23.3% of the resources used) and no violation
    * - DR-12
      - Core-to-AXI paths with the clock pins on opposite edges and separate chip trees miss hold by about 40 ps.
      - high
      - The clock pins sit side by side, the integration notes allow 50 ps between their edges, and the constraints add 50 ps of uncertainty between the clocks.
-     - run R05: sign-off hold of the block met on every crossing path at SS, TT and FF; the column's flat run (``make flat-timing``) times the west and chain pins only
+     - run R06: sign-off hold of the block met at SS, TT and FF in both modes (+3.3 ps at FF), crossing paths included; the column's flat run (``make flat-timing``) times the west and chain pins only
    * - DR-13
      - A south-edge register of one copy drives a north-edge register of the next over a few microns and misses hold at FF.
      - high
      - Minimum input and output delays are 0 ps from the mean clock arrival on every port, and port registers stay within 30 ps of the mean.
-     - run R05 column: hold between copies met by 65 ps at FF in the column's sign-off and by 43.6 ps flat; the column's own port budgets miss (``signoff/pending``)
+     - run R06 column: hold between copies met at FF by 39.1 ps or more in flat timing (``make flat-timing``); the column's own port budgets miss in its sign-off (``signoff/pending``)
    * - DR-14
      - Views written without derates are optimistic and views written with them are derated twice, so the 10 ps match fails either way.
      - medium
      - The OCV treatment of the views is settled against flat timing of the first routed column before the views are frozen.
-     - run R05 column, ``make flat-timing``: the views are 14 to 16 ps optimistic for setup at SS and 21 to 24 ps for hold at FF between copies, a miss that stands open
+     - the views' check arcs get their inputs' derate after ``write_timing_model``, which ignores it, and the column gives the views an early derate of 0.905 for the late path of each output arc; run R06 column, ``make flat-timing``: 1,886 of 1,890 pins within 10 ps, the four others (``chain_valid`` at SS) 22.6 to 24.7 ps pessimistic
    * - DR-15
      - The 0.8% and 1.2% split of the 2% drop leaves the block's share unused and the column's missed.
      - medium
      - The column is fed at a stated bump pitch and the split is set again from the measured drops at RTL freeze, keeping the 2% sum.
-     - not measured: the block's drop could not be computed in R05, and the column's counted each copy at 0 W (``signoff/pending``)
+     - run R06: the block drops 0.48%; run R06 column: 1.22% on VSS and 1.18% on VDD, 1.70% together; the split that these figures give (0.7% and 1.3%) is not in the limits (``signoff/pending``)
 
 Cases of the second review
 --------------------------

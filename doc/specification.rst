@@ -53,6 +53,8 @@ Each clock has its own tree from its pin, with the SRAM clock pins on the regist
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is high. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV on cells and nets. The SRAM views are typical only and get 10%.
 
+The block's Liberty views are written one corner a session, from constraints without driving cells, port loads or port budgets, with every input driven by the edge of a BUFx2 cell. Each setup and hold arc includes the derate of the capture clock and of the data path inside the block, since the timing model itself is written without derates. A level that instantiates the views applies its own 5% to their delay arcs and an early derate of 0.905 to the views, because each clock-to-output arc carries the late path, which is up to 4.5% slower than the early one.
+
 Pipeline
 --------
 

@@ -86,3 +86,23 @@ One row for each run that decided something. Area is the synthesized or placed s
      - column cells only
      - 
      - r05_column_first_layout.rst
+   * - R06
+     - GDS, views and whole sign-off run
+     - +2.8
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 73,871
+     - 10,293
+     - r06_bus_ports_derated_views_and_signoff.rst
+   * - R06 column
+     - GDS and sign-off run
+     - -330.6 (port paths)
+     - 
+     - -378.4 (port paths, SS)
+     - 0
+     - 0 (router)
+     - column cells only
+     - 
+     - r06_bus_ports_derated_views_and_signoff.rst
