@@ -93,14 +93,15 @@ R05's views, compared the same way, differed on 1,880 of 1,890 pins. The four mi
 Column sign-off
 ---------------
 
-The column (139.428 x 604.8 um) was built on these views, and ``signoff run signoff/eqa_column.toml -j 5`` passed lock, placement, size, structure, equivalence, RTL, crossings, electrical, routing, clocks, constraints, power, gate-level simulation, coverage and LVS. It misses in two places:
+The column (139.428 x 604.8 um) was built on these views, and ``signoff run signoff/eqa_column.toml -j 6 --record`` gave SIGNOFF OPEN: 26 checks passed, DRC, LVS, routing, electrical, power (123.0 mW for three copies and the column's cells), gate-level simulation, coverage and mutants among them, and the column's figures were added to ``runs/signoff.csv``. Three checks stand open:
 
 - Slack on the column's own port paths (output setup -330.6 ps at SS, input hold -378.4 ps at SS and -249.5 ps at FF). The tool refers the column's budgets to its clock pin because it leaves out registers inside hardened blocks, while each copy's arcs hold its insertion. The chain paths between copies pass. This stays a tool row.
 - The static drop on VSS is 1.22% (8.56 mV at u_eqa1, 69.6 um, 302.4 um) against 1.2%, and VDD drops 1.18%, with each copy at its own run's 40.9 mW.
+- Levels, because the block's recorded run is OPEN, not PASS.
 
 With the block's 0.48%, the two levels drop at most 1.70%, inside the specification's 2%. The design review sets the 0.8% and 1.2% split again from the measured drops at RTL freeze, keeping the 2% sum; the measured drops give 0.7% and 1.3%. The locked limits still give 0.8% and 1.2%, so the column's VSS drop stands open.
 
 Not run
 -------
 
-The ECO stage did not complete, so the 11 slew misses stand. No whole ``make signoff`` run reached its end this revision.
+The ECO stage did not complete, so the 11 slew misses stand. No whole ``make signoff`` run reached its end this revision: one of commit 2f649e3, from an empty build folder at 8 threads, had passed global route (setup -0.2 ps at SS, hold +10.0 ps at FF, no overflow, 70,757 cells after synthesis) and was in detailed routing when this record was written.

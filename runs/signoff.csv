@@ -1,4 +1,23 @@
 name,figure,value
+eqa_column,bench_coef_latency,8
+eqa_column,bench_cycles,17423
+eqa_column,bench_hist_updates_per_cycle,4
+eqa_column,bench_lags,24
+eqa_column,bench_products_per_cycle,192
+eqa_column,bench_sweep_passes,6
+eqa_column,cell_area_um2,85.0014
+eqa_column,core_area_um2,84250.8
+eqa_column,die_area_um2,84326.1
+eqa_column,excepted_endpoints,126
+eqa_column,exceptions,7
+eqa_column,hold_slack_ns,-0.378441
+eqa_column,max_delays_ns,0.6
+eqa_column,period_ns,0.941
+eqa_column,power_mw,122.953
+eqa_column,setup_slack_ns,-0.330564
+eqa_column,synth_cells,1111
+eqa_column,timed_endpoints,2354
+eqa_column,wire_length_um,5973.79
 kochab_eqa,bench_coef_latency,8
 kochab_eqa,bench_cycles,17423
 kochab_eqa,bench_hist_updates_per_cycle,4
