@@ -92,7 +92,7 @@ module eqa_axi_slave (
   logic        write_window;
   logic        write_full;
   logic        hold_valid;
-  logic [12:0] hold_address;
+  logic [10:0] hold_address;
   logic [31:0] hold_data;
   logic        hold_load;
   logic        commit;
@@ -100,7 +100,7 @@ module eqa_axi_slave (
   assign write_window = is_window(s_axi_awaddr);
   assign write_full = &s_axi_wstrb;
   assign hold_load = write_ready && write_window && write_full && !s_axi_awaddr[2];
-  assign commit = write_ready && write_window && write_full && s_axi_awaddr[2] && hold_valid && hold_address == s_axi_awaddr[15:3];
+  assign commit = write_ready && write_window && write_full && s_axi_awaddr[2] && hold_valid && hold_address == s_axi_awaddr[13:3];
 
   // register port
   assign register_write = write_ready && !write_window;
@@ -130,9 +130,10 @@ module eqa_axi_slave (
       hold_valid <= 1'b0;
   end
 
+  // every window lies at 0x4000 to 0x67ff, so address bits 15 and 14 are the same for all and are not held
   always_ff @(posedge clk) begin
     if (hold_load) begin
-      hold_address <= s_axi_awaddr[15:3];
+      hold_address <= s_axi_awaddr[13:3];
       hold_data <= s_axi_wdata;
     end
   end

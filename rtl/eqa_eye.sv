@@ -47,8 +47,9 @@ module eqa_eye (
   end
 
   // the banks return a word two cycles after its read
+  // a start drops the words still in flight, so that a scan started over another counts none of its words
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || start) begin
       valid_read <= 1'b0;
       valid_data <= 1'b0;
       valid_reduced <= 1'b0;
@@ -131,7 +132,7 @@ module eqa_eye (
       end else if (valid_total) begin
         scan_word <= scan_word + 7'd1;
       end
-      finish <= valid_total & (scan_word == 7'd127);
+      finish <= valid_total & (scan_word == 7'd127) & !start;
     end
   end
 

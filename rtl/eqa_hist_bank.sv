@@ -212,6 +212,6 @@ module eqa_hist_bank
   assign response.error = access_refused;
   assign response.data = {other_a, count_a} & {64{access_hit}};
 
-  assign busy = updating | clear | eye_read | read_t2 | request.valid | access_taken;
+  assign busy = updating | eye_read | read_t2 | request.valid | access_taken;
 
 endmodule

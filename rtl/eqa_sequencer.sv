@@ -16,6 +16,7 @@ module eqa_sequencer
   output logic [2:0]           dsp_lane_sel,
 
   output logic                 hist_clear,
+  output logic                 hist_wake,
   output logic                 hist_counting,
   output logic                 eye_start,
   input  logic [8:0]           eye_height,
@@ -679,6 +680,8 @@ module eqa_sequencer
 
   assign mark_ctle = (visit_begin & settings.ctle_enable) | ctle_decide;
   assign hist_clear = (visit_begin & settings.ctle_enable) | (ctle_decide & ctle_go) | window_go;
+  // every cycle that can clear the banks, without the lane search behind visit_begin, for the histogram clock gate
+  assign hist_wake = (state == SWITCH_WAIT) | (state == SWITCH) | apply_serve | ctle_decide | command_window;
   assign eye_start = eye_timer == 8'd6;
 
   // banks count from the clear at a window start until the last write of the window

@@ -231,6 +231,7 @@ module kochab_eqa
   logic             hist_clk;
   logic [3:0]       hist_busy;
   logic             hist_clear;
+  logic             hist_wake;
   logic             hist_counting;
   logic             eye_start;
   logic             eye_read;
@@ -241,7 +242,7 @@ module kochab_eqa
 
   eqa_clock_gate u_gate_hist (
     .clk         (clk),
-    .enable      (|hist_busy || rst),
+    .enable      (|hist_busy || hist_wake || rst),
     .test_enable (scan_en),
     .gated_clk   (hist_clk)
   );
@@ -452,6 +453,7 @@ module kochab_eqa
     .flags             (flags),
     .dsp_lane_sel      (dsp_lane_sel),
     .hist_clear        (hist_clear),
+    .hist_wake         (hist_wake),
     .hist_counting     (hist_counting),
     .eye_start         (eye_start),
     .eye_height        (eye_height),
