@@ -16,6 +16,18 @@ set_output_delay {*}$core_clock 0 [get_ports $core_scan_outputs]
 set_input_delay {*}$axi_clock 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$axi_clock 0 [get_ports {scan_out[16]}]
 
+# hold margins at the inputs
+# repair here keeps 20 ps more at the scan inputs, because in run R07 their hold lost up to 27.4 ps between global and
+# detailed route, almost all of it in the wire from the port, while register paths lost at most 15.9 ps
+set_input_delay {*}$core_clock -min -20 [get_ports [lrange $core_scan_inputs 1 end]]
+set_input_delay {*}$axi_clock -min -20 [get_ports {scan_in[16]}]
+# and 10 ps more at the other data inputs, because the column's hold at a copy's input is 6.5 ps worse than the
+# block's own at FF (R07, s_axi_wdata[20]): its budgets count from a virtual clock, so the copy's clock pin is taken late
+# against an early reference, with no common path between them
+set_input_delay {*}$core_clock -min -10 $dsp_inputs
+set_input_delay {*}$core_clock -min -10 $chain_inputs
+set_input_delay {*}$axi_clock -min -10 $axi_inputs
+
 # resets
 # each reset is referenced to its own domain, and the exceptions below then replace the cycle check
 set_input_delay {*}$core_clock 0 [get_ports rst_n]

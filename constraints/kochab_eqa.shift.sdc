@@ -7,6 +7,9 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] kochab_eqa.common.sdc]
 
+# every output carries the abutted twin's 4 fF in shift, as in the sign-off port settings of this mode
+set_load 4 [all_outputs]
+
 # scan ports: tester budget of 40% of the shift period, chain 16 on axi_clk
 set core_scan_inputs {}
 set core_scan_outputs {}

@@ -321,7 +321,7 @@ Telemetry chain
 Registers and AXI slave
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``eqa_axi_slave`` is the AXI4-Lite slave and ``eqa_csr`` holds the settings, the interrupt enables and the bank window holding register in the AXI domain. Status is read from the core. Bank accesses travel to the core as a level request with an address, data and a 2-bit tag. The core's bank arbiter serves the request in a cycle when the datapath leaves the bank free and answers with a level acknowledge that carries the read data and the same tag. The AXI side takes an acknowledge only with the tag it is waiting for, then drops its request, and the core drops the acknowledge. A new request waits until the acknowledge has dropped, so an answer to a request from before an AXI reset is never taken for a new one.
+``eqa_axi_slave`` is the AXI4-Lite slave and holds the bank window holding register, and ``eqa_csr`` holds the settings and the interrupt enables in the AXI domain. Status is read from the core. Bank accesses travel to the core as a level request with an address, data and a 2-bit tag. The core's bank arbiter serves the request in a cycle when the datapath leaves the bank free and answers with a level acknowledge that carries the read data and the same tag. The AXI side takes an acknowledge only with the tag it is waiting for, then drops its request, and the core drops the acknowledge. A new request waits until the acknowledge has dropped, so an answer to a request from before an AXI reset is never taken for a new one.
 
 Memories
 --------
@@ -607,7 +607,14 @@ The floorplan check (``make floorplan-check``) fails on any of these:
 - a signal layer above M7, supply pins off M7, or any shape on M8 or M9,
 - a register that is not a scan flop, or a scan flop or clock gate whose SE is not driven from ``scan_en`` through buffers.
 
+Timing margins
+~~~~~~~~~~~~~~
+
+Placement, the clock trees and global route repair setup with a margin of 10 ps and hold with a margin of 20 ps. Both come from the change of slack between global and detailed route in run R07, measured on the worst endpoints of each check (``scripts/route_correlation.sh``). Setup lost at most 9.5 ps there (``func`` at SS), on the eye metric's bin sums, and 259 of the 264 endpoints gained. Hold lost at most 15.9 ps on paths between registers, and up to 27.4 ps on paths from the inputs, almost all of it in the wire from the port.
+
+The flow's constraints therefore add a hold margin at the inputs. The scan inputs get 20 ps more, which covers their loss of up to 27.4 ps. Each chain also starts at the end nearer its ``scan_in``, which shortens that wire. The other data inputs get 10 ps more, because the column's hold at a copy's input was 6.5 ps worse than the block's own at FF in R07 (``s_axi_wdata[20]``, +0.6 ps in the block and -5.2 ps in the column, where flat timing of the column gives -5.9 ps). The column counts its port budgets from a virtual clock, so the copy's clock pin is taken at its late arrival against an early reference, with no common path to credit. A chip whose tree to the copies is longer needs more.
+
 Design for test
 ---------------
 
-Every flop is a scan flop. The flow replaces the flops after synthesis with the project's own script and stitches the chains after placement: 16 chains on ``clk`` and one on ``axi_clk``, each under 600 flops, none mixing clocks and none ending on a synchronizer's first stage. The clock gates are ``ICGx1`` cells behind ``eqa_clock_gate``, with ``scan_en`` on their test enable. They gate the correlator engines, the histogram pipelines and the LMS gradient trees while no word with their flag is in flight.
+Every flop is a scan flop. The flow replaces the flops after synthesis with the project's own script and stitches the chains after placement: 16 chains on ``clk`` and one on ``axi_clk``, each under 600 flops, none mixing clocks and none ending on a synchronizer's first stage. The clock gates are ``ICGx1`` cells behind ``eqa_clock_gate``, with ``scan_en`` on their test enable. They gate the correlator engines, the histogram pipelines and the LMS gradient trees while no word with their flag is in flight. The histogram gate also opens in every cycle in which the sequencer may clear the banks (while it waits for or runs a lane switch, at an apply, at a CTLE decision and at a window command). Its enable then comes from registers and not from the search for the next enabled lane, which was 22 gates deep and missed setup at the gate by 18.4 ps at global route in run R08.

@@ -73,8 +73,11 @@ PDN_M7_OFFSET ?= 5.4
 
 # placement
 PLACE_DENSITY ?= 0.62
-SETUP_MARGIN ?= 0
-HOLD_MARGIN ?= 10
+# repair margins for placement, clock trees and global route, from the change of slack between global and detailed
+# route on run R07's worst endpoints (scripts/route_correlation.sh): setup lost at most 9.5 ps (func, SS), and hold at
+# most 15.9 ps between registers; the inputs, which lost more, get their own margin in the flow's constraints
+SETUP_MARGIN ?= 10
+HOLD_MARGIN ?= 20
 MIN_ROUTING_LAYER ?= M2
 MAX_ROUTING_LAYER ?= M7
 

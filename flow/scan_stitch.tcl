@@ -105,6 +105,18 @@ proc serpentine {members pitch} {
   return $order
 }
 
+# ports
+set bterms [dict create]
+foreach bterm [$block getBTerms] {
+  dict set bterms [plain [$bterm getName]] $bterm
+}
+
+proc distance_to_port {inst bterm} {
+  set box [$inst getBBox]
+  set port [$bterm getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$port xMin] + [$port xMax]) / 2) + abs(([$box yMin] + [$box yMax]) / 2 - ([$port yMin] + [$port yMax]) / 2)}]
+}
+
 # bands from north to south
 set chains {}
 foreach {clock count} $::env(SCAN_CHAINS) {
@@ -113,6 +125,13 @@ foreach {clock count} $::env(SCAN_CHAINS) {
   for {set band 0} {$band < $count} {incr band} {
     set piece [lrange $members [expr {int(round($band * $size))}] [expr {int(round(($band + 1) * $size)) - 1}]]
     set order [lmap member [serpentine $piece $::env(SCAN_STRIPE_PITCH)] {lindex $member 0}]
+
+    # the chain starts at whichever end lies nearer its scan_in, so that the port's wire is short and its hold
+    # repair does not depend on a long route
+    set in_bterm [dict get $bterms "scan_in\[[llength $chains]\]"]
+    if {[distance_to_port [lindex $order end] $in_bterm] < [distance_to_port [lindex $order 0] $in_bterm]} {
+      set order [lreverse $order]
+    }
 
     # a synchronizer's first stage must not end a chain, so it trades places with its predecessor
     if {[string match $::env(SYNC_FIRST_STAGE) [plain [[lindex $order end] getName]]]} {
@@ -125,11 +144,7 @@ foreach {clock count} $::env(SCAN_CHAINS) {
   }
 }
 
-# ports
-set bterms [dict create]
-foreach bterm [$block getBTerms] {
-  dict set bterms [plain [$bterm getName]] $bterm
-}
+# port buffers
 set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
 set die_right [[$block getDieArea] xMax]
 
