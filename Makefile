@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 8
 
-.PHONY: all ci model-test cases cases-check bench bench-lags xcheck xcheck-rtl signoff clean
+.PHONY: all ci model-test cases cases-check bench bench-lags bench-eye xcheck xcheck-rtl signoff clean
 
 all: ci
 
@@ -31,6 +31,10 @@ bench:
 bench-lags:
 	scripts/run_bench.sh 32
 	scripts/run_bench.sh 40
+
+# unit bench of the eye metric, with scans restarted over running ones
+bench-eye:
+	scripts/run_eye_bench.sh
 
 -include flow/flow.mk
 -include flow/column.mk

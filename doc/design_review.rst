@@ -166,3 +166,23 @@ Cases found on the landed design
      - medium
      - The check runs the RTL after Yosys has turned every if and case into a multiplexer, and the routed netlist, where an unknown reset passes through the gates. Each level runs once with the DSP idle and once with bursts from power-up to 64 cycles after the reset ends, and reads every register and a word of each histogram bank afterwards.
      - ``make xcheck`` (RTL and netlist) and ``make xcheck-rtl`` in CI; its self-test catches 13 of 14 planted faults at each level (12 flops without reset and the held gate); the one missed, ``u_chain.started``, is cleared in the first cycle after reset because the core copy of ``chain_enable`` resets to 0
+   * - LD-5
+     - The test enable of the clock gate of the LMS gradient trees (``u_gate_lms``) stuck at 1, as the sign-off's mutant check draws it, opens the gate in every cycle, and it is unclear whether any bench run can see that.
+     - low
+     - None is needed, because no output can change. The gradient accumulators of ``eqa_lms_ffe`` and ``eqa_lms_dfe`` load only while their valid bit is high, so they hold through the extra edges. The tree registers ahead of them (the two carry-save registers and the sum of each tap) have no enable and do take the extra edges, but each of their values is read only at the edge after it was loaded, and both edges come while a word with the LMS flag is in the tree, when the gate is open anyway. The gradients, the coefficients and every pin therefore stay the same, and only the idle trees' power rises.
+     - none at the pins; the column's mutant check proves the mutant equivalent and replaces it
+   * - LD-6
+     - The mutant check inverts ``finish`` as the condition of the result update of ``eqa_eye``, so that height and spread follow the running counts in every cycle except the one in which a scan ends. No bench run kills the mutant, and it is unclear whether any output can see it.
+     - low
+     - None is needed, because no output can change. The ``done`` output of ``eqa_eye`` is left open, and height and spread are read only by the sequencer, in cycles 158 and 159 of its eye timer (the CTLE trial comparison, the best result and the ``EYE_RESULT`` copy). These cycles come 152 and 153 cycles after the scan's start. The counts take the scan's last word 132 cycles after its start, and because a start clears the read pipeline (LD-7), no later word reaches them until the next start. The mutant's result therefore equals the held one from 135 cycles after the start. A later start needs another window, which restarts the eye timer, so the older scan's result is never read. Before the fix of LD-7 the words of an earlier scan could reach the counts after an early end, and the mutant could then change what the sequencer read.
+     - ``make bench-eye`` kills the mutant, since it checks the held result in every cycle. The block and column benches see only the sequencer's copies, and the column's mutant check leaves it as a survivor.
+   * - LD-7
+     - A scan started while the words of the previous scan were still in the read pipeline of ``eqa_eye`` counted up to four of those words as its own first words and ended up to four words early. It missed its top bins, and a start in the cycle in which the last word reached the counts gave an extra ``done`` with height 256 and spread 0.
+     - medium
+     - A start clears the four valid bits of the read pipeline and holds off the end of a scan in its own cycle. The new scan counts its own 128 words only, and the abandoned scan never ends.
+     - ``make bench-eye``, also in CI: restarts 1 to 6, 60, 126, 128, 131 and 132 cycles after the first start each give the result of the second scan alone, with one ``done`` 134 cycles after the second start. The RTL before the fix fails all 11 restart cases and passes the other 9.
+   * - LD-8
+     - The enable of the histogram clock gate passed the search for the next enabled lane (``switch_same`` behind ``visit_begin`` in ``hist_clear``), 22 gates from ``dsp_lane_sel``, and missed the gating check by 18.4 ps at global route in run R08.
+     - medium
+     - The gate opens on ``hist_wake``, a term from registers that covers every cycle in which the sequencer can clear the banks (waiting for or running a lane switch, an apply, a CTLE decision, a window command), and the banks' busy no longer includes the clear. The gate opens in a few more cycles than before. The column's mutant check leaves ``state == SWITCH`` stuck at 1 in ``hist_wake`` as a survivor: it opens the gate in more cycles, and since the enable already covers every cycle in which a bank register loads a new value, the extra edges change no register and only the idle banks' power rises.
+     - the block bench, coverage and mutants and the column bench pass on the change; the gating check at global route went from -18.4 ps to met in run R08

@@ -36,6 +36,7 @@ signoff_step() {
 step model       make model-test
 step function    signoff_step build/ci/signoff_function.txt run signoff/kochab_eqa.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 step bench-lags  make bench-lags
+step bench-eye   make bench-eye
 step xcheck      make xcheck-rtl
 step vt-mix-test tests/vt_mix/run.sh
 step gplace      make flow-gplace THREADS=8

@@ -199,7 +199,8 @@ module eqa_column_tb;
   localparam int KIND_CHAIN_DATA = 19;
   localparam int KIND_IDLE_COPY = 20;
   localparam int KIND_APPLY = 21;
-  localparam int KINDS = 22;
+  localparam int KIND_COPIES = 22;
+  localparam int KINDS = 23;
 
   localparam int SHOWN = 5;
   localparam int WATCHDOG_CYCLES = 2000;
@@ -231,6 +232,11 @@ module eqa_column_tb;
   localparam int AXI_GRACE_CYCLES = 10;
 
   localparam int SLOTS_CYCLES = 400;
+
+  // reads of the active lane's correlation bank between the case's own AXI work show a decision's bank
+  // use in when each copy answers. A read can wait through a whole decision, so a probe starts only with
+  // this many cycles clear of AXI records, bank waits and resets.
+  localparam int PROBE_ROOM = 400;
 
   localparam int MARK_OTHER = 0;
   localparam int MARK_CORR_BEGIN = 1;
@@ -271,6 +277,7 @@ module eqa_column_tb;
       KIND_CHAIN_DATA:    return "chain_data";
       KIND_IDLE_COPY:     return "idle_copy";
       KIND_APPLY:         return "apply";
+      KIND_COPIES:        return "copies";
       default:            return "unknown";
     endcase
   endfunction
@@ -781,6 +788,14 @@ module eqa_column_tb;
   int          pairs;
   int          dropped;
 
+  // probes, answered outside the transaction count
+  bit          probing;
+  bit          probe_open [COPIES];
+  int          probes;
+  int          probe_answers;
+  int          probe_word;
+  int          copy_checks;
+
   logic [5:0]  axi_outputs_even [COPIES];
   logic [33:0] read_even [COPIES];
   logic [1:0]  write_even [COPIES];
@@ -921,6 +936,7 @@ module eqa_column_tb;
 
   task automatic abandon_transaction(int copy);
     axi_open[copy] = 1'b0;
+    probe_open[copy] = 1'b0;
     read_queued[copy] = 1'b0;
     stall_open[copy] = 1'b0;
     stall_seen[copy] = 1'b0;
@@ -933,6 +949,60 @@ module eqa_column_tb;
     drop_address[copy] = 1'b0;
     drop_data[copy] = 1'b0;
     drop_read[copy] = 1'b0;
+  endtask
+
+  function automatic bit every_copy();
+    for (int copy = 0; copy < COPIES; copy++)
+      if (!replaying[copy])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // no AXI record, bank wait or reset within PROBE_ROOM cycles
+  function automatic bit probe_room(int cycle);
+    if (axi_index < axi_cycle.size() && axi_cycle[axi_index] - cycle <= PROBE_ROOM)
+      return 1'b0;
+    if (reset_index < reset_cycle.size() && reset_cycle[reset_index] - cycle <= PROBE_ROOM)
+      return 1'b0;
+    for (int w = wait_index; w < wait_cycle.size(); w++)
+      if (wait_cycle[w] >= cycle)
+        return wait_cycle[w] - cycle > PROBE_ROOM;
+    return 1'b1;
+  endfunction
+
+  task automatic start_probe(int copy, int cycle, logic [15:0] address);
+    axi_open[copy] = 1'b1;
+    axi_is_write[copy] = 1'b0;
+    address_done[copy] = 1'b0;
+    data_done[copy] = 1'b0;
+    axi_started[copy] = cycle;
+    axi_open_address[copy] = address;
+    axi_open_data[copy] = '0;
+    axi_open_mask[copy] = '0;
+    axi_open_response[copy] = 2'd0;
+    stall_open[copy] = 1'b0;
+    stall_left[copy] = 0;
+    stall_seen[copy] = 1'b0;
+    probe_open[copy] = 1'b1;
+    s_axi_araddr[copy] = address;
+    s_axi_arvalid[copy] = 1'b1;
+  endtask
+
+  // the same read on every copy, of a word of the active lane in its correlation bank
+  task automatic probe(int cycle, bit active);
+    logic [2:0]  lane;
+    logic [15:0] address;
+
+    if (!probing || !active || cycle % 2 != 0 || !core_checks_on || !axi_checks_on)
+      return;
+    if (!rst_n || !axi_rst_n || any_open() || !probe_room(cycle))
+      return;
+    lane = dsp_lane_sel[MIDDLE];
+    address = 16'h4000 + {4'd0, lane[2], 11'd0} + {5'd0, lane[1:0], 6'(probe_word), 3'd0};
+    probe_word++;
+    probes++;
+    for (int copy = 0; copy < COPIES; copy++)
+      start_probe(copy, cycle, address);
   endtask
 
   // inputs for cycle k, shortly after edge k
@@ -1020,6 +1090,8 @@ module eqa_column_tb;
 
     if (!active && !axi_open[MIDDLE] && !capability_seen && cycle % 2 == 0 && need_capability)
       start_transaction(MIDDLE, cycle, 1'b0, ADDRESS_CAPABILITY, 32'h0, 32'h0, 2'd0, 0);
+
+    probe(cycle, active);
 
     while (mark_index < mark_cycle.size() && mark_cycle[mark_index] == cycle) begin
       if (mark_kind[mark_index] == MARK_LMS_LAST) begin
@@ -1131,7 +1203,11 @@ module eqa_column_tb;
       fail(KIND_AXI_PROTOCOL, cycle, $sformatf("copy %0d: response to %h withdrawn before READY", copy, axi_open_address[copy]));
     end
     if (response) begin
-      responses++;
+      if (probe_open[copy] && copy == MIDDLE)
+        probe_answers++;
+      else if (!probe_open[copy])
+        responses++;
+      probe_open[copy] = 1'b0;
       axi_open[copy] = 1'b0;
       stall_open[copy] = 1'b0;
       stall_seen[copy] = 1'b0;
@@ -1153,6 +1229,12 @@ module eqa_column_tb;
       end
     end
   endtask
+
+  // AXI outputs of one copy, with the response fields only while they are valid
+  function automatic logic [41:0] axi_answer(int copy);
+    return {s_axi_awready[copy], s_axi_wready[copy], s_axi_bvalid[copy], s_axi_bvalid[copy] ? s_axi_bresp[copy] : 2'd0,
+            s_axi_arready[copy], s_axi_rvalid[copy], s_axi_rvalid[copy] ? {s_axi_rresp[copy], s_axi_rdata[copy]} : 34'd0, irq[copy]};
+  endfunction
 
   // outputs of cycle k, just before edge k + 1
   task automatic sample(int cycle, bit active);
@@ -1330,6 +1412,17 @@ module eqa_column_tb;
           fail(KIND_IRQ, cycle, $sformatf("copy %0d: expected %b, seen %b", copy, irq_level[irq_index], irq[copy]));
       end
       irq_index++;
+    end
+
+    // copies that replay the same case answer alike, cycle by cycle
+    if (every_copy() && active && core_checks_on && axi_checks_on && !axi_grace) begin
+      copy_checks++;
+      for (int copy = 0; copy < COPIES; copy++) begin
+        if (copy != MIDDLE && axi_answer(copy) !== axi_answer(MIDDLE))
+          fail(KIND_COPIES, cycle, $sformatf("copy %0d: awready wready bvalid bresp arready rvalid rresp rdata irq %b %b %b %0d %b %b %0d %h %b, middle copy %b %b %b %0d %b %b %0d %h %b",
+               copy, s_axi_awready[copy], s_axi_wready[copy], s_axi_bvalid[copy], s_axi_bresp[copy], s_axi_arready[copy], s_axi_rvalid[copy], s_axi_rresp[copy], s_axi_rdata[copy], irq[copy],
+               s_axi_awready[MIDDLE], s_axi_wready[MIDDLE], s_axi_bvalid[MIDDLE], s_axi_bresp[MIDDLE], s_axi_arready[MIDDLE], s_axi_rvalid[MIDDLE], s_axi_rresp[MIDDLE], s_axi_rdata[MIDDLE], irq[MIDDLE]));
+      end
     end
 
     for (int copy = 0; copy < COPIES; copy++)
@@ -1576,6 +1669,12 @@ module eqa_column_tb;
     end
     pairs = 0;
     dropped = 0;
+    for (int copy = 0; copy < COPIES; copy++)
+      probe_open[copy] = 1'b0;
+    probes = 0;
+    probe_answers = 0;
+    probe_word = 0;
+    copy_checks = 0;
     lane_previous = 3'd0;
     capability_seen = 1'b0;
     capability = '0;
@@ -1622,6 +1721,7 @@ module eqa_column_tb;
     load_stimulus({cases, "/", test, ".stim"});
     load_expected({cases, "/", test, ".expect"});
     need_capability = test == "workload";
+    probing = test == "placement" && every_copy();
 
     if (errors[KIND_STIMULUS] == 0 && end_seen) begin
       #0.1;
@@ -1657,6 +1757,12 @@ module eqa_column_tb;
       figures(test);
       $display("checked %0d cycles: %0d coefficient writes, %0d chain words passed north to south, %0d of %0d AXI transactions answered (%0d held off by READY, %0d read with a write, %0d ended by an AXI reset), %0d irq levels, %0d bank waits",
                end_cycle + 1, coef_writes, chain_words, responses, transactions, stalls, pairs, dropped, irq_checks, wait_checks);
+      if (every_copy())
+        $display("copies compared in %0d cycles", copy_checks);
+      if (probing)
+        $display("%0d of %0d correlation bank probes answered", probe_answers, probes);
+      if (probing && probe_answers == 0)
+        fail(KIND_STIMULUS, end_cycle, "no correlation bank probe was answered");
 
       // reset the column and give every copy its own slots, or compare the copies' summaries
       if (slots || summaries) begin
