@@ -126,3 +126,23 @@ One row for each run that decided something. Area is the synthesized or placed s
      - column cells only
      - 
      - r07_release_1_0.rst
+   * - R08 (first trial)
+     - global route
+     - -18.4 (flow)
+     - -18.4
+     - +19.9 (flow)
+     - 0
+     - 
+     - 79,083
+     - 10,683
+     - r08_margins_and_global_route.rst
+   * - R08 (second trial)
+     - global route
+     - +10.0 (flow)
+     - 0
+     - +19.8 (flow)
+     - 0
+     - 
+     - 78,794
+     - 10,675
+     - r08_margins_and_global_route.rst
