@@ -175,7 +175,7 @@ The chip balances its tree to the registers of the copies, which a level that re
      - 176.0
      - ``settings_axi[42]_reg``
 
-Each file has two comment lines beginning with ``#``, then one line for each clock with its name, the early and the late arrival in ps, and the clock pin of the reference register.
+Each file has two comment lines beginning with ``#``, then one line for each clock with its name, the early and the late arrival in ps, and the clock pin of the reference register. A last comment line, ``# clock_to_output_spread``, gives the largest clock-to-output spread of the corner's view as a fraction and its port (see Hand-off views).
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -237,6 +237,46 @@ Each file has two comment lines beginning with ``#``, then one line for each clo
      - BUFx2_ASAP7_75t_L driving
 
 The budgets are 40% of the core period for the DSP ports, half the AXI period for the AXI ports, and 330 ps each way for the chain between abutted copies. The functional mode holds ``scan_en`` low, and the scan ports then take the chain's budget, which bounds a capture from the chip's scan wiring. A reset pin is asynchronous, and only its wire to the first synchronizer stage is bounded, with no hold check. Bit 0 of ``s_axi_bresp`` and of ``s_axi_rresp`` is always 0 and has no arc in the Liberty views, so the chip sets it as a constant.
+
+The minimum delays of 0 ps leave nothing for the clock tree of the level above. That level counts its budgets from a virtual clock at the copies' registers, which shares no path with the clock at a copy's pin, so each input hold check starts from the early arrival of its own tree and ends at the late one. In the R07 column at FF, the column's tree reaches the ``axi_clk`` pin of ``u_eqa0`` 12.6 ps later on the late path than on the early one, and that pin lies 4.0 ps after the mean of the three copies. The column's port buffer gives back 11.0 ps. ``s_axi_wdata[20]``, which holds by 0.6 ps in the block, therefore misses by 5.9 ps in flat timing of the column and by 5.2 ps through the views:
+
+.. list-table:: Hold from ``s_axi_wdata[20]`` to ``bank_write_data[52]_reg`` at FF in ``func``, R07 (ps)
+   :header-rows: 1
+
+   * - Point on the path
+     - Block sign-off
+     - Column with the views
+     - Column flat
+   * - reference, early clock at the launching registers
+     - 154.8
+     - 253.2
+     - 253.3
+   * - data at the block's pin
+     - 155.8
+     - 264.3
+     - 264.3
+   * - late clock at the block's clock pin
+     - 1.3
+     - 115.4
+     - 115.5
+   * - data at the register
+     - 191.4
+     - 
+     - 300.1
+   * - late clock at the register
+     - 176.0
+     - 
+     - 291.1
+   * - required, with 8 ps uncertainty and the hold check
+     - 190.8
+     - 269.4 (hold arc 146.0)
+     - 305.9
+   * - slack
+     - +0.6
+     - -5.2
+     - -5.9
+
+At TT the same path holds by 2.4 ps in the block and misses by 3.4 ps flat and 2.5 ps with the views. The views agree with flat timing within 1 ps on this path, and their hold arc is not derated again at the level above, so the miss is that of the budget and not of the views. Against the block, the column loses 6.5 ps of hold on this path at FF and 5.8 ps at TT. A chip with a longer tree loses more, so the block's inputs need a hold margin of at least the early to late spread of the chip's tree at the block's clock pin, less the delay of the chip's driver.
 
 The telemetry chain passes every word through three registers in each copy. A word at the north pins in cycle t leaves at the south pins in cycle t + 3 in every copy, whatever it carries, so a column of n copies delays the chain by 3n cycles. In the sign-off of run R07 every path met setup and hold except the misses named at the top of these notes, none of which is on the chain. The chain paths between copies were met in the flat timing of R06 column, hold by 39.1 ps or more at FF.
 
@@ -327,7 +367,20 @@ Every scan flop passes its bit on inverted, so a chain of odd length delivers th
 Three-copy model check
 ----------------------
 
-The check shows that the Liberty views time abutted copies as the layout does. The column ``eqa_column`` of three abutted copies (``u_eqa0`` north, ``u_eqa1``, ``u_eqa2`` south) is timed twice in the functional mode, once flat with each copy's netlist and SPEF and once with each copy replaced by its Liberty view. Both sessions count the port budgets from the copies' registers, the flat one from the register nearest the mean arrival and the other from the arrival files. Every chain pin, west-port (DSP) pin and east-port (AXI) pin of every copy is compared for setup at SS and for hold at FF, and the check passes when every pin lies within 10 ps (``make flat-timing``).
+The check shows that the Liberty views time abutted copies as the layout does. The column ``eqa_column`` of three abutted copies (``u_eqa0`` north, ``u_eqa1``, ``u_eqa2`` south) is timed twice in each mode at each corner, once flat with each copy's netlist and SPEF and once with each copy replaced by its Liberty view. Both sessions count the port budgets from the copies' registers, the flat one from the register nearest the mean arrival and the other from the arrival files. The check passes when every pin lies within 10 ps (``make flat-timing``) and every pin that one session times is timed by the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Pins of every copy
+     - Checks
+   * - ``func``
+     - chain, west-port (DSP) and east-port (AXI) pins
+     - setup at SS, setup and hold at TT, hold at FF
+   * - ``shift``
+     - chain and scan pins
+     - setup at SS, setup and hold at TT, hold at FF
 
 The comparison is made path by path. Each session takes the worst path through the pin, flat through the cells on the far side of the pin and with the views through the pin itself. The slack of the pin alone is not used, because its required time is that of the endpoint and carries the reconvergence credit of the endpoint's worst path, while a path from another copy shares far less of the clock tree. That credit was the cause of the 23 ps difference at the ``chain_valid`` pins between copies in R06 column, where the pin had 28.0 ps of credit from inside the copy and the path from the copy before had 4.5 ps.
 
@@ -361,13 +414,48 @@ The comparison is made path by path. Each session takes the worst path through t
      - +5.7 ps (``chain_in`` of ``u_eqa0`` and AXI inputs, the views optimistic)
    * - R07 column
      - path through the pin
-     - SS setup and FF hold
-     - not run yet
-     - not run yet
+     - ``func`` SS setup
+     - 1,272 of 1,272
+     - +7.9 ps (``chain_out_slot[0]`` of ``u_eqa0``)
+   * - R07 column
+     - path through the pin
+     - ``func`` TT setup
+     - 1,272 of 1,272
+     - -8.3 ps (``chain_in_slot[1]`` of ``u_eqa0``)
+   * - R07 column
+     - path through the pin
+     - ``func`` TT hold
+     - 1,272 of 1,272
+     - -8.0 ps (``dsp_coef_value[9]`` of ``u_eqa0``, the views pessimistic)
+   * - R07 column
+     - path through the pin
+     - ``func`` FF hold
+     - 1,272 of 1,272
+     - -6.9 ps (``dsp_coef_value[4]`` of ``u_eqa0``, the views pessimistic)
+   * - R07 column
+     - path through the pin
+     - ``shift`` SS setup
+     - 528 of 558, 30 timed by the views only
+     - -8.3 ps (``chain_in_slot[1]`` of ``u_eqa0``)
+   * - R07 column
+     - path through the pin
+     - ``shift`` TT setup
+     - 528 of 558, 30 timed by the views only
+     - -7.7 ps (``chain_out_slot[1]`` of ``u_eqa1``)
+   * - R07 column
+     - path through the pin
+     - ``shift`` TT hold
+     - 528 of 558, 30 timed by the views only
+     - -8.7 ps (``scan_out[16]`` of ``u_eqa2``, the views pessimistic)
+   * - R07 column
+     - path through the pin
+     - ``shift`` FF hold
+     - 528 of 558, 30 timed by the views only
+     - -7.0 ps (``scan_out[16]`` of ``u_eqa2``, the views pessimistic)
 
-At each corner 36 pins have no timed path in either session and are not counted: the low two address bits and the protection bits of both address channels, which reach no register, and bit 0 of both responses, which is constant.
+In ``func``, 36 pins at each corner and check have no timed path in either session and are not counted: the low two address bits and the protection bits of both address channels, which reach no register, and bit 0 of both responses, which is constant. In ``shift``, the flat session of the R07 column finds no constrained path through ``scan_in[0]``, ``[2]`` to ``[5]`` and ``[15]`` and ``scan_out[1]`` to ``[4]`` of any copy, while the views time them and the block's own sign-off times ``scan_in[0]`` (setup 5.79 ns at SS). These 120 pins fail the check, and their cause is open.
 
-The check does not compare the TT corner, the ``shift`` mode or the scan ports, nor hold at SS and setup at FF. The input pin capacitance of a view includes the wire inside the block up to the first cell, so the view is optimistic for hold by up to 5.7 ps at FF on ports with more than 12 fF of inner wire (Kochab-EQA specification, Clocks, resets and modes).
+The check does not compare hold at SS nor setup at FF, nor the DSP and AXI pins in ``shift``. The input pin capacitance of a view includes the wire inside the block up to the first cell, so the view is optimistic for hold by up to 5.7 ps at FF on ports with more than 12 fF of inner wire (Kochab-EQA specification, Clocks, resets and modes).
 
 Hand-off views
 --------------
@@ -429,26 +517,26 @@ No view is committed. The views are build results, and only the pin order is kep
 
 The Liberty views are written one corner a session, from constraints without driving cells, port loads or port budgets, with every input driven by the edge of a BUFx2 cell (13.9 ps rising and 12.4 ps falling at SS, 9.3 and 8.4 ps at TT, 6.9 and 6.5 ps at FF). ``scan_en`` is left free, so one view carries the functional and the shift arcs. In R07 the derate raised the check values by up to 44.3 ps at SS, 32.1 ps at TT and 25.5 ps at FF. The views stage also writes the functional constraints with the budgets resolved to numbers (``kochab_eqa.sdc``) and a pin list (``kochab_eqa.pins.csv``) in ``build/kochab_eqa/views``, which are not part of the hand-off.
 
-Each clock-to-output arc of a view carries the late path alone. The early derate of 0.905, derived in the Kochab-EQA specification (Clocks, resets and modes), keeps the view's early delay at or below 0.95 times the early path while no early path is more than 4.74% faster than the late one. Each view session prints that spread, and a block that prints more needs a lower early derate at the level above.
+Each clock-to-output arc of a view carries the late path alone. The early derate of 0.905, derived in the Kochab-EQA specification (Clocks, resets and modes), keeps the view's early delay at or below 0.95 times the early path while no early path is more than 4.74% faster than the arc. Each view session compares every clock-to-output arc of its view with the early path without derates at each load of the arc's table, and stops when the largest spread exceeds what the early derate of the level above covers (``VIEW_EARLY_DERATE``, 0.905). It writes that spread into the corner's arrival file, and the column's constraints stop when their own early derate does not cover the spread of a file that they read. A later layout therefore cannot pass with a view whose early delay is optimistic, and a larger spread needs a lower derate in both places.
 
-.. list-table:: Clock-to-output spread without derates, largest at each corner, run R07
+.. list-table:: Clock-to-output spread against the arcs, largest at each corner, the view stage rerun on R07's database
    :header-rows: 1
 
    * - Corner
      - Largest spread
      - Port and edge
-     - Early against late (ps)
+     - Early path against arc at 1.44 fF (ps)
    * - SS
-     - 4.70%
+     - 4.54%
      - ``dsp_lane_sel[2]`` fall
-     - 489.8 against 514.0
+     - 494.2 against 517.7
    * - TT
-     - 4.20%
+     - 4.07%
      - ``s_axi_awready`` fall
-     - 332.3 against 346.9
+     - 335.1 against 349.4
    * - FF
-     - 4.04%
+     - 3.89%
      - ``s_axi_wready`` rise
-     - 258.8 against 269.7
+     - 260.9 against 271.5
 
-Run R07 stays inside the 4.74% at every corner, with 0.04 points to spare at SS.
+The largest spread lies at the smallest load of the tables at every corner, and R07 stays inside the 4.74% with 0.20 points to spare at SS. The R07 run itself printed the spread between the early and late paths of its own session with no load on the outputs (4.70% at SS on ``dsp_lane_sel[2]``, 489.8 against 514.0 ps), which is not the figure that the derate scales.

@@ -75,32 +75,7 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 }
 close $arrival_file
 
-# early and late clock-to-output paths without derates
-# write_timing_model gives each clock-to-output arc its late path, and a level that instantiates the views derates the
-# arc early by 0.905 where a cell gets 0.95, which stays safe while no early path is more than 4.7% faster
-proc output_spread {} {
-  set largest 0.0
-  set worst ""
-  foreach port [all_outputs] {
-    set pin [sta::get_port_pin $port]
-    foreach edge {rise fall} {
-      set early [get_property $pin arrival_min_$edge]
-      set late [get_property $pin arrival_max_$edge]
-      if {![string is double -strict $late] || $late <= 0 || $late > 1e20} {
-        continue
-      }
-      set spread [expr {($late - $early) / $late}]
-      if {$spread > $largest} {
-        set largest $spread
-        set worst [format "%s %s, %.1f against %.1f ps" [get_full_name $port] $edge $early $late]
-      }
-    }
-  }
-  puts [format "clock to output: early paths up to %.2f%% faster than late ones (%s)" [expr {100 * $largest}] $worst]
-}
 if {[info exists ::env(VIEW_ARRIVAL_ONLY)] && $::env(VIEW_ARRIVAL_ONLY)} {
-  unset_timing_derate
-  output_spread
   exit
 }
 
@@ -189,4 +164,82 @@ set copy [open $lib_file w]
 puts -nonewline $copy [join $text \n]
 close $copy
 puts "derating: $raised check values raised, by up to [format %.1f $largest] ps"
-output_spread
+
+# early derate of the clock-to-output arcs
+# each arc carries the late path, and the level above scales it early by VIEW_EARLY_DERATE where a cell gets 0.95, so
+# at every load of the arc's table the early path without derates must reach derate / 0.95 of the arc
+set derate $::env(VIEW_EARLY_DERATE)
+set limit [expr {1 - $derate / 0.95}]
+set arcs {}
+set loads {}
+set pin ""
+set direction ""
+set related ""
+set edge ""
+foreach line $text {
+  if {[regexp {^\s*pin\("(.*)"\)\s*\{} $line -> name]} {
+    set pin [string map {\\ {}} $name]
+    set direction ""
+  } elseif {[regexp {direction\s*:\s*(\w+)\s*;} $line -> direction]} {
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set related ""
+    set edge ""
+  } elseif {[regexp {related_pin\s*:\s*"(\w+)"} $line -> related]} {
+  } elseif {$direction eq "output" && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+  } elseif {$edge ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
+    set index [lmap value [split $index ,] {string trim $value}]
+    if {$loads eq ""} {
+      set loads $index
+    } elseif {$index ne $loads} {
+      error "$pin: the $edge arc has loads $index, not $loads"
+    }
+  } elseif {$edge ne "" && [regexp {^\s*values\("([^"]*)"\)} $line -> values]} {
+    if {[dict exists $arcs $pin] && [dict get $arcs $pin clock] ne $related} {
+      error "$pin has clock-to-output arcs from [dict get $arcs $pin clock] and $related"
+    }
+    dict set arcs $pin clock $related
+    dict set arcs $pin $edge [lmap value [split $values ,] {string trim $value}]
+    set edge ""
+  }
+}
+if {![dict size $arcs] || $loads eq ""} {
+  error "$lib_file has no clock-to-output arc"
+}
+set outputs {}
+foreach port [all_outputs] {
+  dict set outputs [string map {\\ {}} [get_full_name $port]] [sta::get_port_pin $port]
+}
+set largest -1.0
+set worst ""
+foreach load $loads {
+  # a load set once the arrivals are known reaches them only through parasitics read again
+  set_load $load [all_outputs]
+  read_spef $views/${top}_$corner.spef
+  dict for {name arc} $arcs {
+    if {![dict exists $outputs $name]} {
+      error "$lib_file has an arc to $name, which is no output"
+    }
+    foreach edge {rise fall} {
+      set late [lindex [dict get $arc $edge] [lsearch -exact $loads $load]]
+      set early [get_property [dict get $outputs $name] arrival_min_$edge]
+      if {![string is double -strict $early] || abs($early) > 1e20 || $late <= 0} {
+        error "$name has a $edge arc of $late ps at $load fF and no early path"
+      }
+      set spread [expr {1 - $early / $late}]
+      if {$spread > $largest} {
+        set largest $spread
+        set worst [format "%s %s at %s fF, %.1f against %.1f ps" $name $edge $load $early $late]
+      }
+    }
+  }
+}
+puts [format "clock to output: early paths up to %.2f%% faster than the arcs (%s), and an early derate of %s covers %.2f%%" \
+  [expr {100 * $largest}] $worst $derate [expr {100 * $limit}]]
+
+# the level above checks its own derate against this line
+set arrival_file [open $views/${top}_$corner.arrival a]
+puts $arrival_file [format "# clock_to_output_spread %.5f %s" $largest [lindex $worst 0]]
+close $arrival_file
+if {$largest > $limit} {
+  error "an early derate of $derate makes the views optimistic: $worst"
+}

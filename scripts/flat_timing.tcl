@@ -1,9 +1,13 @@
 set view $::env(FLAT_TIMING_VIEW)
 set out $::env(FLAT_TIMING_OUT)
+set mode [expr {$view eq "compare" ? "" : $::env(FLAT_TIMING_MODE)}]
 set corner [expr {$view eq "compare" ? "" : $::env(FLAT_TIMING_CORNER)}]
 
+# setup where it is tightest, hold where it is tightest, and both at the typical corner
+set corner_checks {SS setup TT {setup hold} FF hold}
+
 proc fail {message} {
-  puts "FAIL [string trim "$::view $::corner"]: $message"
+  puts "FAIL [string trim "$::view $::mode $::corner"]: $message"
   exit 1
 }
 
@@ -56,12 +60,15 @@ if {$view eq "compare"} {
   set notes {}
   set compared 0
   set lines {}
+  foreach mode $::env(FLAT_TIMING_MODES) {
   foreach corner $::env(FLAT_TIMING_CORNERS) {
-    set check [dict get {SS setup FF hold} $corner]
+    if {![dict exists $corner_checks $corner]} {
+      fail "no checks for corner $corner"
+    }
 
     # session results
     foreach side {flat abstract} {
-      set path $out/${corner}_$side.csv
+      set path $out/${mode}_${corner}_$side.csv
       if {![file exists $path]} {
         fail "no result $path"
       }
@@ -70,69 +77,81 @@ if {$view eq "compare"} {
       foreach line [split [string trim [read_text $path]] \n] {
         if {[regexp {^# (\w+) (.*)$} $line -> key value]} {
           dict set settings $key $value
-        } elseif {[regexp {^(\w+),(\w+),(\S+),(input|output),(\w+|-),(-?[0-9]+\.[0-9]+|untimed)$} $line -> \
-                     copy group pin direction budget slack]} {
-          dict set slacks($side) $pin [list $copy $group $slack $direction $budget]
-        } elseif {$line ne "copy,group,pin,direction,budget,slack_ps"} {
+        } elseif {[regexp {^(\w+),(\w+),(\S+),(input|output),(\w+|-),(setup|hold),(-?[0-9]+\.[0-9]+|untimed)$} $line -> \
+                     copy group pin direction budget check slack]} {
+          dict set slacks($side) "$check $pin" [list $copy $group $slack $direction $budget]
+        } elseif {$line ne "copy,group,pin,direction,budget,check,slack_ps"} {
           fail "$path: unparsed line: $line"
         }
       }
-      foreach {key wanted} {parasitics yes clock_tree_built 1} {
+      foreach {key wanted} [list parasitics yes clock_tree_built 1 mode $mode] {
         if {![dict exists $settings $key]} {
           fail "$path: no $key line"
         }
         if {[dict get $settings $key] ne $wanted} {
-          lappend misses "$corner $side session: $key [dict get $settings $key]"
+          lappend misses "$mode $corner $side session: $key [dict get $settings $key]"
         }
       }
       set references($side) {}
       dict for {key value} $settings {
-        if {[string match reference_* $key]} {
+        if {[regexp {^reference_(setup|hold)_(\w+)$} $key -> check clock]} {
           if {![regexp {^(\S+) at (-?[0-9]+\.[0-9]+) ps$} $value -> label arrival]} {
             fail "$path: unparsed reference: $value"
           }
-          dict set references($side) [string range $key 10 end] $arrival
-          lappend notes "$corner $side, [string range $key 10 end] referenced to $value"
+          dict set references($side) "$check $clock" $arrival
+          lappend notes "$mode $corner $check $side, $clock referenced to $value"
         } elseif {$key eq "extra_sdc"} {
-          lappend misses "$corner $side session: constraints added from $value"
+          lappend misses "$mode $corner $side session: constraints added from $value"
         }
+      }
+    }
+
+    # every check of the corner, on every pin of the mode
+    set wanted [lsort [dict get $corner_checks $corner]]
+    foreach side {flat abstract} {
+      set found [lsort -unique [lmap key [dict keys $slacks($side)] {lindex $key 0}]]
+      if {$found ne $wanted} {
+        fail "the $side result of $mode at $corner has checks '$found', not '$wanted'"
       }
     }
 
     # port budgets
     # both sessions count them from the registers, flat from the one nearest the mean arrival and abstract from the
     # arrival that the view stage wrote, so the slacks are compared as they stand and the references only noted
-    foreach clock [lsort -unique [lmap entry [dict values $slacks(flat)] {lindex $entry 4}]] {
-      if {$clock eq "-"} {
-        continue
-      }
-      foreach side {flat abstract} {
-        if {![dict exists $references($side) $clock]} {
-          fail "the $side result at $corner has no reference for $clock, which its port budgets need"
+    foreach check $wanted {
+      foreach clock [lsort -unique [lmap entry [dict values $slacks(flat)] {lindex $entry 4}]] {
+        if {$clock eq "-"} {
+          continue
         }
+        foreach side {flat abstract} {
+          if {![dict exists $references($side) "$check $clock"]} {
+            fail "the $side result of $mode at $corner has no $check reference for $clock, which its port budgets need"
+          }
+        }
+        lappend notes [format "%s %s %s %s, abstract reference %+.1f ps from the flat one" $mode $corner $check $clock \
+          [expr {[dict get $references(abstract) "$check $clock"] - [dict get $references(flat) "$check $clock"]}]]
       }
-      lappend notes [format "%s %s, abstract reference %+.1f ps from the flat one" $corner $clock \
-        [expr {[dict get $references(abstract) $clock] - [dict get $references(flat) $clock]}]]
     }
-    foreach pin [dict keys $slacks(abstract)] {
-      if {![dict exists $slacks(flat) $pin]} {
-        fail "$pin is in the abstract result at $corner and not in the flat one"
+    foreach key [dict keys $slacks(abstract)] {
+      if {![dict exists $slacks(flat) $key]} {
+        fail "[lindex $key 1] is in the abstract result of $mode at $corner and not in the flat one"
       }
     }
 
     # pins timed on one side only, or apart by more than the tolerance
     set groups {}
     set summary {}
-    dict for {pin entry} $slacks(flat) {
-      if {![dict exists $slacks(abstract) $pin]} {
-        fail "$pin is in the flat result at $corner and not in the abstract one"
+    dict for {pin_check entry} $slacks(flat) {
+      lassign $pin_check check pin
+      if {![dict exists $slacks(abstract) $pin_check]} {
+        fail "$pin is in the flat result of $mode at $corner and not in the abstract one"
       }
       lassign $entry copy group flat direction budget
-      lassign [dict get $slacks(abstract) $pin] - - abstract abstract_direction abstract_budget
+      lassign [dict get $slacks(abstract) $pin_check] - - abstract abstract_direction abstract_budget
       if {"$abstract_direction $abstract_budget" ne "$direction $budget"} {
         fail "$pin at $corner is $direction with budget $budget flat and $abstract_direction with budget $abstract_budget abstract"
       }
-      set key "$copy $group"
+      set key "$check $copy $group"
       if {$key ni $groups} {
         lappend groups $key
         dict set summary $key [dict create pins 0 untimed 0 flat {} abstract {} largest {} missed 0]
@@ -149,7 +168,7 @@ if {$view eq "compare"} {
           dict incr row untimed
         } elseif {$flat eq "untimed" || $abstract eq "untimed"} {
           dict incr row missed
-          lappend misses "$corner $check $pin: flat $flat, abstract $abstract"
+          lappend misses "$mode $corner $check $pin: flat $flat, abstract $abstract"
         } else {
           incr compared
           set difference [expr {$abstract - $flat}]
@@ -159,8 +178,8 @@ if {$view eq "compare"} {
           }
           if {abs($difference) > $tolerance} {
             dict incr row missed
-            lappend misses [format "%s %s %s: flat %.1f, abstract %.1f, difference %+.1f ps" \
-              $corner $check $pin $flat $abstract $difference]
+            lappend misses [format "%s %s %s %s: flat %.1f, abstract %.1f, difference %+.1f ps" \
+              $mode $corner $check $pin $flat $abstract $difference]
           }
         }
       }
@@ -170,10 +189,10 @@ if {$view eq "compare"} {
     foreach key $groups {
       set row [dict get $summary $key]
       if {[dict get $row untimed] == [dict get $row pins]} {
-        lappend misses "$corner $check $key: no pin is timed"
+        lappend misses "$mode $corner $key: no pin is timed"
       }
       dict with row {
-        set cells [list $corner $check {*}$key $pins $untimed [figure %.1f $flat] [figure %.1f $abstract]]
+        set cells [list $mode $corner {*}$key $pins $untimed [figure %.1f $flat] [figure %.1f $abstract]]
         if {$flat ne "" && $abstract ne ""} {
           lappend cells [figure %+.1f [expr {$abstract - $flat}]]
         } else {
@@ -184,10 +203,11 @@ if {$view eq "compare"} {
       lappend lines $cells
     }
   }
+  }
 
   # table
-  set format "%-6s %-6s %-7s %-10s %5s %8s %10s %13s %10s %13s %7s"
-  say [format $format corner check copy group pins untimed flat_ps abstract_ps diff_ps max_pin_diff misses]
+  set format "%-6s %-6s %-6s %-7s %-10s %5s %8s %10s %13s %10s %13s %7s"
+  say [format $format mode corner check copy group pins untimed flat_ps abstract_ps diff_ps max_pin_diff misses]
   foreach cells $lines {
     say [format $format {*}$cells]
   }
@@ -218,7 +238,10 @@ if {$view eq "compare"} {
 set block $::env(BLOCK)
 set column $::env(COLUMN)
 set copies $::env(COPIES)
-set path_delay [dict get {SS max FF min} $corner]
+if {![dict exists $corner_checks $corner]} {
+  fail "no checks for corner $corner"
+}
+set checks [dict get $corner_checks $corner]
 set block_spef $::env(BLOCK_SPEF)
 set column_spef $::env(COLUMN_SPEF)
 set parasitics [expr {$block_spef ne "" || $column_spef ne ""}]
@@ -241,7 +264,7 @@ foreach path $inputs {
     fail "no file $path"
   }
 }
-set work $out/${corner}_$view
+set work $out/${mode}_${corner}_$view
 file mkdir $work
 
 # libraries
@@ -430,24 +453,36 @@ if {$extra_sdc ne ""} {
 set csv [open $work.csv.new w]
 puts $csv "# parasitics [expr {$parasitics ? {yes} : {no}}]"
 puts $csv "# clock_tree_built $::clock_tree_built"
+puts $csv "# mode $mode"
 if {$extra_sdc ne ""} {
   puts $csv "# extra_sdc $extra_sdc"
 }
 # the column's constraints name the register arrival that each clock's port budgets count from
-foreach clock [lsort [array names ::register_clock_latency]] {
-  lassign $::register_clock_latency($clock) label early late
-  puts $csv "# reference_$clock $label at [format %.1f [expr {$path_delay eq "max" ? $late : $early}]] ps"
+foreach check $checks {
+  foreach clock [lsort [array names ::register_clock_latency]] {
+    lassign $::register_clock_latency($clock) label early late
+    puts $csv "# reference_${check}_$clock $label at [format %.1f [expr {$check eq "setup" ? $late : $early}]] ps"
+  }
 }
-puts $csv "copy,group,pin,direction,budget,slack_ps"
-set groups {
-  chain_in clk chain_in_*
-  chain_out clk chain_out_*
-  dsp_in clk dsp_obs_*
-  dsp_out clk {dsp_lane_sel* dsp_coef_*}
-  axi_in axi_clk {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid
-    s_axi_araddr* s_axi_arprot* s_axi_rready}
-  axi_out axi_clk {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp* irq}
-}
+puts $csv "copy,group,pin,direction,budget,check,slack_ps"
+# the scan ports carry data only in shift, and the functional mode cuts their paths
+# in shift, OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the flat session has no
+# clock at the flops behind the gates, where some chains start or end; the scan ports are therefore not compared here
+set groups [dict get {
+  func {
+    chain_in clk chain_in_*
+    chain_out clk chain_out_*
+    dsp_in clk dsp_obs_*
+    dsp_out clk {dsp_lane_sel* dsp_coef_*}
+    axi_in axi_clk {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid
+      s_axi_araddr* s_axi_arprot* s_axi_rready}
+    axi_out axi_clk {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp* irq}
+  }
+  shift {
+    chain_in clk chain_in_*
+    chain_out clk chain_out_*
+  }
+} $mode]
 foreach copy $copies {
   foreach {group port_clock patterns} $groups {
     set pins [get_pins -quiet [lmap pattern $patterns {string cat $copy/ $pattern}]]
@@ -482,22 +517,25 @@ foreach copy $copies {
       if {$view eq "abstract"} {
         set ends [list $pin]
       }
-      set worst untimed
-      if {[llength $ends]} {
-        foreach path [sta::find_timing_paths -through $ends -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1] {
-          set slack [get_property $path slack]
-          if {[string is double -strict $slack] && abs($slack) < 1e20 && ($worst eq "untimed" || $slack < $worst)} {
-            set worst $slack
+      foreach check $checks {
+        set worst untimed
+        if {[llength $ends]} {
+          set path_delay [dict get {setup max hold min} $check]
+          foreach path [sta::find_timing_paths -through $ends -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {[string is double -strict $slack] && abs($slack) < 1e20 && ($worst eq "untimed" || $slack < $worst)} {
+              set worst $slack
+            }
           }
         }
+        if {$worst ne "untimed"} {
+          set worst [format %.3f $worst]
+        }
+        puts $csv "$copy,$group,[get_full_name $pin],$direction,$budget,$check,$worst"
       }
-      if {$worst ne "untimed"} {
-        set worst [format %.3f $worst]
-      }
-      puts $csv "$copy,$group,[get_full_name $pin],$direction,$budget,$worst"
     }
   }
 }
 close $csv
 file rename -force $work.csv.new $work.csv
-puts "$view $corner: [llength $copies] copies timed, results in $work.csv"
+puts "$view $mode $corner: [llength $copies] copies timed, results in $work.csv"

@@ -28,12 +28,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # a copy's view gives each clock-to-output arc its late path, whose pins load it with the top of the kit's capacitance
-# ranges; without derates the early path is up to 4.58% faster (run R06 at SS, dsp_lane_sel[0]), so the views' early
-# derate stays under 0.95 x (1 - 0.0458) = 0.906; flat, no view is read and the copies keep 0.95
+# ranges, so the views get an early derate that keeps 0.95 of the early path. It holds while no early path is more than
+# 1 - 0.905 / 0.95 = 4.74% faster than its arc, which the view stage measures and the arrival files below carry.
+# Flat, no view is read and the copies keep 0.95.
 # only the block's own views count, not a stand-in that an early run reads before they exist
+set view_early_derate 0.905
 set block_views [get_lib_cells -quiet kochab_eqa_*/kochab_eqa]
 if {[llength $block_views]} {
-  set_timing_derate -early 0.905 -cell_delay $block_views
+  set_timing_derate -early $view_early_derate -cell_delay $block_views
 }
 
 # port groups
@@ -92,12 +94,20 @@ if {[llength $block_views]} {
   set block_arrivals {}
   foreach {side corner} $arrival_corners {
     set arrival_file [open $arrival_dir/kochab_eqa_$corner.arrival]
+    set spread ""
     foreach line [split [read $arrival_file] \n] {
       if {[regexp {^(\w+) (-?[0-9.]+) (-?[0-9.]+) } $line -> clock early late]} {
         dict set block_arrivals $clock $side [expr {$side eq "early" ? $early : $late}]
       }
+      regexp {^# clock_to_output_spread ([0-9.]+) } $line -> spread
     }
     close $arrival_file
+    if {$spread eq ""} {
+      error "$arrival_dir/kochab_eqa_$corner.arrival has no clock-to-output spread"
+    }
+    if {$view_early_derate > 0.95 * (1 - $spread)} {
+      error "the views' early derate of $view_early_derate exceeds 0.95 x (1 - $spread) at $corner"
+    }
   }
 }
 # a pin's arrival needs the timing graph, and OpenROAD crashes when a property query is the first to ask for it
