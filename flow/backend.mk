@@ -40,6 +40,9 @@ GDS_ALLOW_EMPTY ?= fakeram_.*|fakeregfile_.*
 # views
 VIEW_CORNERS ?= SS TT FF
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+# the early derate that the column gives the views (constraints/column/interface.sdc), which the view stage checks
+# against the early paths of its clock-to-output arcs
+VIEW_EARLY_DERATE ?= 0.905
 TYPICAL_LIBS = $(call corner_libs,TT,$(VT_FLAVORS))
 
 backend_settings = SCAN_CHAINS SCAN_MAX_LENGTH SCAN_STRIPE_PITCH SCAN_PORT_BUFFER SYNC_FIRST_STAGE \
@@ -56,7 +59,7 @@ stage_settings.grt = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER GRT_LAY
 stage_settings.drt = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DRT_END_ITERATION
 stage_settings.final = FILL_CELLS PHYSICAL_ONLY_CELLS
 stage_settings.gds = GDS_FILES GDS_ALLOW_EMPTY
-stage_settings.views = VIEW_CORNERS RCX_RULES PHYSICAL_ONLY_CELLS
+stage_settings.views = VIEW_CORNERS RCX_RULES PHYSICAL_ONLY_CELLS VIEW_EARLY_DERATE
 stage_inputs.scan_stitch = $(FLOW_BUILD)/place.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_SDC)
 stage_inputs.cts = $(FLOW_BUILD)/scan_stitch.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_SDC)
 stage_inputs.grt = $(FLOW_BUILD)/cts.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/grt_image.tcl $(FLOW_SDC)
@@ -108,7 +111,7 @@ $(VIEWS_DIR)/views.done: $(FLOW_BUILD)/views.sig $(TYPICAL_LIBS)
 	$(backend_env) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/views.tcl \
 	  > $(FLOW_BUILD)/logs/views.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views.log; exit 1; }; \
 	for corner in $(VIEW_CORNERS); do \
-	  $(backend_env) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	  $(backend_env) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_EARLY_DERATE=$(VIEW_EARLY_DERATE) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
 	    $(FLOW_DIR)/views_timing.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done; \
 	ls $(VIEW_FILES) > /dev/null && touch $@; \
@@ -130,15 +133,58 @@ $(FLOW_BUILD)/reports/final_timing.txt: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/mode
 	status=$$?; echo "timing $$(( $$(date +%s) - start )) s" | tee $(FLOW_BUILD)/logs/timing.time; exit $$status
 
 # ECO on the routed database
+# threshold-flavor swaps come first: a cell keeps its footprint, pins and wires in every flavor, so nothing is rerouted
+# a hold swap must leave this much setup slack through its cell at SS in both modes
+ECO_SWAP_ROOM ?= 20
+ECO_SWAP_MARGIN ?= 1
 # a small margin on the nets that it changes, whose routes are estimated until the router has run
 ECO_SLEW_MARGIN ?= 5
 # hold buffers only where swaps left a miss, with a small margin, since each one brings new wires
 ECO_HOLD_MARGIN ?= 2
 # the router visits the whole die even for a few nets, at about 3 GB a thread (27 GB at eight), so the ECO runs alone
 ECO_THREADS ?= 8
-.PHONY: flow-eco
-# it repairs only what the sign-off modes and corners show, and reroutes only the nets that it changed
+# with ECO_ROUTER=0 the swaps are kept and whatever they leave fails the target
+# the final stage is forced by the age of its signature, since -W on the signature, which make remakes first, left final.odb as it was
+ECO_ROUTER ?= 1
+eco_env = $(backend_env) TIMING_MODES='$(TIMING_MODES)' VIEW_CORNERS='$(VIEW_CORNERS)' \
+  ECO_SWAP_ROOM=$(ECO_SWAP_ROOM) ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN)
+eco_plan = $(eco_env) ECO_STEP=plan $(OPENROAD) -no_init -no_splash -threads 1 -exit $(FLOW_DIR)/eco_swap.tcl \
+  > $(FLOW_BUILD)/logs/eco_plan.log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/eco_plan.log; exit 1; }
+
+.PHONY: flow-eco flow-eco-route
+# each mode and corner that misses proposes swaps in a session of its own, the slow corner of each mode then times
+# them all together, and the final stage writes the swapped database again with its fillers
 flow-eco: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/reports/final_timing.txt
+	@echo eco: $(FLOW_BUILD)/eco.odb; rm -f $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/reports/eco_*.txt; start=$$(date +%s); \
+	$(eco_plan); \
+	if [ ! -s $(FLOW_BUILD)/reports/eco_plan.txt ]; then echo "eco: nothing to repair, final.odb is kept"; exit 0; fi; \
+	if grep -q '^swap ' $(FLOW_BUILD)/reports/eco_plan.txt; then \
+	  sed -n 's/^swap //p' $(FLOW_BUILD)/reports/eco_plan.txt | \
+	  $(eco_env) xargs -P $(TIMING_SESSIONS) -L 1 sh -c 'TIMING_MODE=$$0 TIMING_CORNER=$$1 ECO_STEP=propose \
+	    $(OPENROAD) -no_init -no_splash -threads 2 -exit $(FLOW_DIR)/eco_swap.tcl > $(FLOW_BUILD)/logs/eco_propose_$$0_$$1.log 2>&1 || \
+	    { tail -20 $(FLOW_BUILD)/logs/eco_propose_$$0_$$1.log; exit 255; }' || exit 1; \
+	  for mode in $(TIMING_MODES); do echo $$mode; done | \
+	  $(eco_env) xargs -P $(TIMING_SESSIONS) -L 1 sh -c 'TIMING_MODE=$$0 TIMING_CORNER=SS ECO_STEP=room \
+	    $(OPENROAD) -no_init -no_splash -threads 2 -exit $(FLOW_DIR)/eco_swap.tcl > $(FLOW_BUILD)/logs/eco_room_$$0.log 2>&1 || \
+	    { tail -20 $(FLOW_BUILD)/logs/eco_room_$$0.log; exit 255; }' || exit 1; \
+	  $(eco_env) ECO_STEP=apply $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/eco_swap.tcl \
+	    > $(FLOW_BUILD)/logs/eco_apply.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/eco_apply.log; exit 1; }; \
+	  grep -h '^eco:' $(FLOW_BUILD)/logs/eco_propose_*.log $(FLOW_BUILD)/logs/eco_room_*.log $(FLOW_BUILD)/logs/eco_apply.log; \
+	fi; \
+	if [ -f $(FLOW_BUILD)/eco.odb ]; then \
+	  touch $(FLOW_BUILD)/final.sig; \
+	  $(MAKE) --no-print-directory $(FLOW_BUILD)/final.odb FINAL_INPUT=$(FLOW_BUILD)/eco.odb && \
+	  $(MAKE) --no-print-directory flow-timing || exit 1; \
+	fi; \
+	echo "eco swaps $$(( $$(date +%s) - start )) s" | tee $(FLOW_BUILD)/logs/eco_swap.time; \
+	$(eco_plan); \
+	if [ ! -s $(FLOW_BUILD)/reports/eco_plan.txt ]; then echo "eco: the swaps repaired every miss"; exit 0; fi; \
+	echo "eco: misses left after the swaps, by mode and corner:"; cut -d' ' -f2- $(FLOW_BUILD)/reports/eco_plan.txt | sort -u; \
+	[ "$(ECO_ROUTER)" != 0 ] || exit 1; \
+	$(MAKE) --no-print-directory flow-eco-route
+
+# buffers and resizing by the repairer, and only the nets that it changed rerouted
+flow-eco-route: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/reports/final_timing.txt
 	@echo eco: $(FLOW_BUILD)/eco.odb; rm -f $(FLOW_BUILD)/eco.odb; start=$$(date +%s); \
 	$(backend_env) TIMING_MODES='$(TIMING_MODES)' VIEW_CORNERS='$(VIEW_CORNERS)' ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit $(FLOW_DIR)/eco.tcl > $(FLOW_BUILD)/logs/eco.log 2>&1 || \
@@ -147,7 +193,8 @@ flow-eco: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/reports/final_timing.txt
 	grep -E '^eco:' $(FLOW_BUILD)/logs/eco.log; \
 	grep -o 'peak = [0-9.]* (MB)' $(FLOW_BUILD)/logs/eco.log | sort -t= -k2 -n | tail -1 | sed 's/^/eco: router /' | tee -a $(FLOW_BUILD)/logs/eco.time
 	@if [ -f $(FLOW_BUILD)/eco.odb ]; then \
-	  $(MAKE) --no-print-directory -W $(FLOW_BUILD)/final.sig $(FLOW_BUILD)/final.odb FINAL_INPUT=$(FLOW_BUILD)/eco.odb; \
+	  touch $(FLOW_BUILD)/final.sig; \
+	  $(MAKE) --no-print-directory $(FLOW_BUILD)/final.odb FINAL_INPUT=$(FLOW_BUILD)/eco.odb; \
 	fi
 
 .PHONY: flow-scan-stitch flow-cts flow-grt flow-drt flow-final flow-gds flow-views flow-backend flow-timing

@@ -34,9 +34,10 @@ signoff_step() {
 # block to its routed database, then timed in each sign-off mode and corner before and after the ECO
 step block-flow     make flow-backend THREADS="$threads"
 step block-timing   make flow-timing THREADS="$threads"
-# ECO=0 leaves the ECO out, for a database whose repair the router cannot finish
+# the ECO swaps threshold flavors first and calls the router only for what the swaps leave
+# ECO_ROUTER=0 keeps it to the swaps, for a database whose repair the router cannot finish, and ECO=0 leaves it out
 if [ "${ECO:-1}" != 0 ]; then
-  step block-eco    make flow-eco THREADS="$threads"
+  step block-eco    make flow-eco THREADS="$threads" ECO_ROUTER="${ECO_ROUTER:-1}"
 fi
 step block-views    make flow-gds flow-views flow-timing handoff flow-layout-image THREADS="$threads"
 
@@ -53,10 +54,13 @@ step block-views    make flow-gds flow-views flow-timing handoff flow-layout-ima
   step scan-shift     make scan-shift
   step vt-mix         make vt-mix
   step xcheck         make xcheck
-  step flat-timing    make flat-timing
 } &
 wait
+
+# flat timing, twelve sessions of about 10 to 40 minutes, runs beside the column's sign-off
+step flat-timing make flat-timing FLAT_TIMING_SESSIONS=3 FLAT_TIMING_THREADS=2 &
 step column-signoff signoff_step $log_dir/signoff_column.txt run signoff/eqa_column.toml -j "$threads" --record --out build/signoff_column
+wait
 
 passed=$(grep -l PASS $log_dir/*.status | wc -l)
 failures=$(grep -l FAIL $log_dir/*.status | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
