@@ -42,7 +42,7 @@ VIEW_CORNERS ?= SS TT FF
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 # the early derate that the column gives the views (constraints/column/interface.sdc), which the view stage checks
 # against the early paths of its clock-to-output arcs
-VIEW_EARLY_DERATE ?= 0.905
+VIEW_EARLY_DERATE ?= 0.90
 TYPICAL_LIBS = $(call corner_libs,TT,$(VT_FLAVORS))
 
 backend_settings = SCAN_CHAINS SCAN_MAX_LENGTH SCAN_STRIPE_PITCH SCAN_PORT_BUFFER SYNC_FIRST_STAGE \

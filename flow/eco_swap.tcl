@@ -68,7 +68,7 @@ proc swap {inst master} {
   $inst swapMaster $to
 }
 
-# proposals of every session, merged: a setup swap wins over a hold swap of the same cell
+# proposals of every session, merged: a setup or slew swap wins over a hold swap of the same cell
 proc merged_swaps {block} {
   set swaps [dict create]
   foreach file [glob -nocomplain $::reports/eco_propose_*.txt] {
@@ -77,7 +77,7 @@ proc merged_swaps {block} {
       if {$line eq ""} {
         continue
       }
-      if {![regexp {^swap (\S+) (\S+) (\S+) (setup|hold)$} $line -> name from to kind]} {
+      if {![regexp {^swap (\S+) (\S+) (\S+) (setup|hold|slew)$} $line -> name from to kind]} {
         error "[file tail $file]: unparsed line: $line"
       }
       set inst [$block findInst $name]
@@ -88,7 +88,7 @@ proc merged_swaps {block} {
         lassign [dict get $swaps $name] kept_to kept_kind
         set rank [lsearch $::flavors [regsub {.*_} $to {}]]
         set kept_rank [lsearch $::flavors [regsub {.*_} $kept_to {}]]
-        if {$kept_kind eq "setup" && ($kind eq "hold" || $rank <= $kept_rank)} {
+        if {$kept_kind in {setup slew} && ($kind eq "hold" || $rank <= $kept_rank)} {
           continue
         }
         if {$kept_kind eq "hold" && $kind eq "hold" && $rank >= $kept_rank} {
@@ -116,10 +116,10 @@ if {$step eq "plan"} {
     if {![regexp {^timing (\S+) +(\S+) setup_ps +(-?[0-9.]+) hold_ps +(-?[0-9.]+) slew_violations (\d+) load_violations (\d+)$} $line -> mode corner setup hold slew load]} {
       error "final_timing.txt: unparsed line: $line"
     }
-    if {$setup < 0 || $hold < 0} {
+    if {$setup < 0 || $hold < 0 || $slew > 0} {
       lappend repairs "swap $mode $corner"
     }
-    if {$slew > 0 || $load > 0} {
+    if {$load > 0} {
       lappend repairs "route $mode $corner"
     }
   }
@@ -229,6 +229,60 @@ if {$step eq "propose"} {
       }
     }
   }
+
+  # slew: the driver of each pin over its limit moves to a faster flavor, which drives the same wire with a stronger
+  # stage; a swap stays only where it lowers the count of pins over their limit
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set slew_pins {}
+  foreach line [split $slew_report \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend slew_pins $name
+    }
+  }
+  set slew_count [sta::max_slew_violation_count]
+  if {[llength $slew_pins] < $slew_count} {
+    error "eco: $mode $corner has $slew_count pins over their slew limit, but the report names [llength $slew_pins]"
+  }
+  puts "eco: $mode $corner, $slew_count pins over their slew limit"
+  foreach name $slew_pins {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no pin $name"
+    }
+    set net [$pin net]
+    set drivers {}
+    set iterator [$net pin_iterator]
+    while {[$iterator has_next]} {
+      set other [$iterator next]
+      if {[$other is_driver] && ![$other is_top_level_port]} {
+        lappend drivers [sta::sta_to_db_inst [$other instance]]
+      }
+    }
+    $iterator finish
+    foreach inst $drivers {
+      set inst_name [$inst getName]
+      set from [[$inst getMaster] getName]
+      set to [flavor_step $from 1]
+      if {$to eq "" || [clock_cell $inst] || ([dict exists $kinds $inst_name] && [dict get $kinds $inst_name] eq "hold")} {
+        continue
+      }
+      swap $inst $to
+      set count [sta::max_slew_violation_count]
+      if {$count >= $slew_count} {
+        swap $inst $from
+        continue
+      }
+      if {![dict exists $original $inst_name]} {
+        dict set original $inst_name $from
+      }
+      dict set kinds $inst_name slew
+      puts "eco: $mode $corner slew $inst_name $from -> $to, pins over the limit $slew_count -> $count"
+      set slew_count $count
+    }
+  }
+
   set out [open $reports/eco_propose_${mode}_$corner.txt w]
   dict for {name from} $original {
     puts $out "swap $name $from [[[$block findInst $name] getMaster] getName] [dict get $kinds $name]"

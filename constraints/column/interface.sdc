@@ -29,10 +29,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # a copy's view gives each clock-to-output arc its late path, whose pins load it with the top of the kit's capacitance
 # ranges, so the views get an early derate that keeps 0.95 of the early path. It holds while no early path is more than
-# 1 - 0.905 / 0.95 = 4.74% faster than its arc, which the view stage measures and the arrival files below carry.
+# 1 - 0.90 / 0.95 = 5.26% faster than its arc, which the view stage measures and the arrival files below carry
+# (4.88% at SS in run R09, over the 4.74% of the earlier 0.905).
 # Flat, no view is read and the copies keep 0.95.
 # only the block's own views count, not a stand-in that an early run reads before they exist
-set view_early_derate 0.905
+set view_early_derate 0.90
 set block_views [get_lib_cells -quiet kochab_eqa_*/kochab_eqa]
 if {[llength $block_views]} {
   set_timing_derate -early $view_early_derate -cell_delay $block_views
