@@ -496,7 +496,7 @@ No view is committed. The views are build results, and only the pin order is kep
      - R07
    * - timing models
      - ``kochab_eqa_SS.lib``, ``kochab_eqa_TT.lib``, ``kochab_eqa_FF.lib``
-     - timing of the chip with the block as one cell. The check arcs include the block's own derate, and the level above applies 5% to the delay arcs and an early derate of 0.905 to the views.
+     - timing of the chip with the block as one cell. The check arcs include the block's own derate, and the level above applies 5% to the delay arcs and an early derate of 0.90 to the views.
      - ``make handoff`` (``flow/views_timing.tcl``)
      - R07
    * - register arrival
@@ -517,7 +517,7 @@ No view is committed. The views are build results, and only the pin order is kep
 
 The Liberty views are written one corner a session, from constraints without driving cells, port loads or port budgets, with every input driven by the edge of a BUFx2 cell (13.9 ps rising and 12.4 ps falling at SS, 9.3 and 8.4 ps at TT, 6.9 and 6.5 ps at FF). ``scan_en`` is left free, so one view carries the functional and the shift arcs. In R07 the derate raised the check values by up to 44.3 ps at SS, 32.1 ps at TT and 25.5 ps at FF. The views stage also writes the functional constraints with the budgets resolved to numbers (``kochab_eqa.sdc``) and a pin list (``kochab_eqa.pins.csv``) in ``build/kochab_eqa/views``, which are not part of the hand-off.
 
-Each clock-to-output arc of a view carries the late path alone. The early derate of 0.905, derived in the Kochab-EQA specification (Clocks, resets and modes), keeps the view's early delay at or below 0.95 times the early path while no early path is more than 4.74% faster than the arc. Each view session compares every clock-to-output arc of its view with the early path without derates at each load of the arc's table, and stops when the largest spread exceeds what the early derate of the level above covers (``VIEW_EARLY_DERATE``, 0.905). It writes that spread into the corner's arrival file, and the column's constraints stop when their own early derate does not cover the spread of a file that they read. A later layout therefore cannot pass with a view whose early delay is optimistic, and a larger spread needs a lower derate in both places.
+Each clock-to-output arc of a view carries the late path alone. The early derate of 0.90, derived in the Kochab-EQA specification (Clocks, resets and modes), keeps the view's early delay at or below 0.95 times the early path while no early path is more than 5.26% faster than the arc. Each view session compares every clock-to-output arc of its view with the early path without derates at each load of the arc's table, and stops when the largest spread exceeds what the early derate of the level above covers (``VIEW_EARLY_DERATE``, 0.90). It writes that spread into the corner's arrival file, and the column's constraints stop when their own early derate does not cover the spread of a file that they read. A later layout therefore cannot pass with a view whose early delay is optimistic, and a larger spread needs a lower derate in both places.
 
 .. list-table:: Clock-to-output spread against the arcs, largest at each corner, the view stage rerun on R07's database
    :header-rows: 1
@@ -539,4 +539,4 @@ Each clock-to-output arc of a view carries the late path alone. The early derate
      - ``s_axi_wready`` rise
      - 260.9 against 271.5
 
-The largest spread lies at the smallest load of the tables at every corner, and R07 stays inside the 4.74% with 0.20 points to spare at SS. The R07 run itself printed the spread between the early and late paths of its own session with no load on the outputs (4.70% at SS on ``dsp_lane_sel[2]``, 489.8 against 514.0 ps), which is not the figure that the derate scales.
+The largest spread lies at the smallest load of the tables at every corner. R07 stayed inside the 4.74% that the earlier derate of 0.905 covered, with 0.20 points to spare at SS, and run R09 exceeded it with 4.88% at SS (``s_axi_awready`` falling), which stopped its view stage and set the derate to 0.90. The R07 run itself printed the spread between the early and late paths of its own session with no load on the outputs (4.70% at SS on ``dsp_lane_sel[2]``, 489.8 against 514.0 ps), which is not the figure that the derate scales.

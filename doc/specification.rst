@@ -57,7 +57,7 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and 
 
 The block's Liberty views are written one corner a session, from constraints without driving cells, port loads or port budgets, with every input driven by the edge of a BUFx2 cell. Each setup and hold arc includes the derate of the capture clock and of the data path inside the block, since the timing model itself is written without derates.
 
-A level that instantiates the views applies its own 5% to their delay arcs and an early derate of 0.905 to the views. ``write_timing_model`` gives each clock-to-output arc the late path alone, from the clock pin through the tree and the launching register to the output buffer. OpenSTA loads a late path with the upper end of the capacitance range that the kit's Liberty gives each input pin, about a third above the lower end that the early path sees, so the early path is faster even without derates. The view's early delay, 0.905 times the arc, stays at or below 0.95 times the early path while no early path is more than 4.74% faster than the arc. The view stage measures that spread on the arcs that it has written, at every load of their tables, writes it into each corner's arrival file and fails when it exceeds 4.74%. The column's constraints refuse an arrival file without the figure or with a larger one. On R07's database it was 4.54% at SS (``dsp_lane_sel[2]`` falling at 1.44 fF), 4.07% at TT and 3.89% at FF, always at the smallest load of the tables. In run R06 the session's own paths, without a load, gave 4.58% at SS on ``dsp_lane_sel[0]`` rising, whose path crosses an inverter that drives 9.0 fF of pins and wire late and 6.5 fF early.
+A level that instantiates the views applies its own 5% to their delay arcs and an early derate of 0.90 to the views. ``write_timing_model`` gives each clock-to-output arc the late path alone, from the clock pin through the tree and the launching register to the output buffer. OpenSTA loads a late path with the upper end of the capacitance range that the kit's Liberty gives each input pin, about a third above the lower end that the early path sees, so the early path is faster even without derates. The view's early delay, 0.90 times the arc, stays at or below 0.95 times the early path while no early path is more than 5.26% faster than the arc. The view stage measures that spread on the arcs that it has written, at every load of their tables, writes it into each corner's arrival file and fails when it exceeds 5.26%. The column's constraints refuse an arrival file without the figure or with a larger one. On R07's database it was 4.54% at SS (``dsp_lane_sel[2]`` falling at 1.44 fF), 4.07% at TT and 3.89% at FF, always at the smallest load of the tables. Run R09's database reached 4.88% at SS (``s_axi_awready`` falling, 460.8 against 484.5 ps), over the 4.74% of the earlier derate of 0.905, and its view stage stopped there, so the derate is now 0.90. In run R06 the session's own paths, without a load, gave 4.58% at SS on ``dsp_lane_sel[0]`` rising, whose path crosses an inverter that drives 9.0 fF of pins and wire late and 6.5 fF early.
 
 The views have no input slew axis, and each input pin's capacitance includes the wire inside the block from the pin to its first cell. A driver at the next level therefore sees that wire as one lumped load, without the resistance that shields part of it, and its delay is overstated, while the view times the wire from the ideal edge of a BUFx2. Where the first cell sits far from the pin, the view gives a later arrival inside the block than flat timing, which is pessimistic for setup and optimistic for hold. The error grows with the wire at the port, with its resistance as well as its capacitance, so a long thin wire errs more than a short wide one of the same capacitance. In the R06 column at FF, the views' hold slack exceeded the flat slack by these amounts, for inputs driven by the column's port buffers:
 
