@@ -326,7 +326,7 @@ if {$step eq "apply"} {
   foreach mode $::env(TIMING_MODES) {
     set stream [open $reports/eco_room_$mode.txt]
     foreach line [split [string trim [read $stream]] \n] {
-      if {![regexp {^room (\S+) (setup|hold) (-?[0-9.]+)$} $line -> name kind slack]} {
+      if {![regexp {^room (\S+) (setup|hold|slew) (-?[0-9.]+|inf)$} $line -> name kind slack]} {
         error "eco_room_$mode.txt: unparsed line: $line"
       }
       dict set rooms $name $mode $slack
