@@ -146,3 +146,13 @@ One row for each run that decided something. Area is the synthesized or placed s
      - 78,794
      - 10,675
      - r08_margins_and_global_route.rst
+   * - R09 (release 1.1, stopped)
+     - final database and ``make flow-timing``; stopped in the view stage's derate check and the router ECO
+     - +18.0
+     - 0
+     - +10.2 (sign-off modes, shift SS)
+     - 0
+     - 0 (router)
+     - 78,794
+     - 10,675
+     - r09_release_1_1.rst
