@@ -155,4 +155,4 @@ One row for each run that decided something. Area is the synthesized or placed s
      - 0 (router)
      - 78,794
      - 10,675
-     - r09_release_1_1.rst
+     - r09_r10_release_1_1.rst

@@ -1,7 +1,7 @@
-R09: release 1.1
-================
+R09 and R10: release 1.1
+========================
 
-Run R09 is the release run of release 1.1: one ``make signoff THREADS=12`` of commit a59f929, started at 10:07 from a clean clone in an empty build folder, ECO included, and left to finish untouched. No stage was taken from an earlier start, and no level's sign-off was started by hand. The thread count is pinned at 12 for every stage, which halved the first pass of detailed routing against R07's 8 threads; the results of synthesis to global route equal those of the second R08 trial at 8 threads.
+Run R09 was started as the release run of release 1.1: one ``make signoff THREADS=12`` of commit a59f929, at 10:07 from a clean clone in an empty build folder, ECO included. It took no stage from an earlier start. It was stopped after 130 minutes, when its view stage had failed and its ECO had turned to the router (below), and run R10 finished the release from its routed database. The thread count is pinned at 12 for every stage, which halved the first pass of detailed routing against R07's 8 threads; the results of synthesis to global route equal those of the second R08 trial at 8 threads.
 
 What changed since R07
 ----------------------
