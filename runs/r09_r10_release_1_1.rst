@@ -70,3 +70,28 @@ Two of the run's steps went wrong:
 - The ECO sent the three slew pins to the router, since its swaps handled only setup and hold. The router ECO is the one that did not finish a clean route on R07 in two attempts.
 
 The run was stopped by hand at 12:17, 130 minutes in, while the router ECO read the database. Commit 7fd7945 then set the early derate to 0.90 (5.26%) in the view stage and the column's constraints, and let the ECO swap the driver of a pin over its slew limit to a faster flavor. On a copy of R09's database, one swap (``_078999_``, NAND2x1 from LVT to SLVT) took all three pins under the limit.
+
+Run R10
+-------
+
+Run R10 is ``make signoff THREADS=12`` of commit 2df8504, started at 13:00 from a clean clone whose ``build`` is R09's build folder. Synthesis to the final database and the GDS were current, since their inputs had not changed, so the run began with ``make flow-timing``. A first start of R10 at 12:21 (commit 7fd7945) stopped in the ECO's apply step on a line that its parser did not know (``room _078999_ slew 176.2``) and was stopped before its sign-off runs got far; commit 2df8504 mended the parser.
+
+The ECO found the three slew pins in ``func`` and ``shift`` at SS, and one swap repaired all of them:
+
+::
+
+    eco: func SS, 3 pins over their slew limit
+    eco: func SS slew _078999_ NAND2x1_ASAP7_75t_L -> NAND2x1_ASAP7_75t_SL, pins over the limit 3 -> 0
+    eco: slew swap _078999_ NAND2x1_ASAP7_75t_L -> NAND2x1_ASAP7_75t_SL
+    eco: 1 cells swapped
+    timing func  SS setup_ps    18.0 hold_ps    24.4 slew_violations 0 load_violations 0
+    timing func  TT setup_ps   145.5 hold_ps    11.1 slew_violations 0 load_violations 0
+    timing func  FF setup_ps   191.2 hold_ps    11.0 slew_violations 0 load_violations 0
+    timing shift SS setup_ps    64.8 hold_ps    10.2 slew_violations 0 load_violations 0
+    timing shift TT setup_ps   145.5 hold_ps    12.4 slew_violations 0 load_violations 0
+    timing shift FF setup_ps   191.2 hold_ps    11.0 slew_violations 0 load_violations 0
+    eco: the swaps repaired every miss
+
+The swaps took 589 s with the final stage and the timing after them, and no router ran. The views passed the derate check at 0.90: the clock-to-output spread was 4.88% at SS (``s_axi_awready`` falling), 4.77% at TT and 4.49% at FF, against the 5.26% that 0.90 covers.
+
+Run R10 did not finish. The machine that ran it was shut down during the block's sign-off and the column's layout, about 50 minutes after the views passed, and its build folder, R09's logs and the sign-off folders were lost with it. The block's and the column's sign-off results of R10 therefore do not exist. Run R11 (its own record) is the release run that replaces R09 and R10: one ``make signoff`` from a clean clone in an empty build folder.
