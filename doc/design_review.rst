@@ -1,7 +1,7 @@
 Design review record
 ====================
 
-The plan of Kochab-EQA was reviewed before design work against the requirements alone, by reviewers who had no part in it, and a second set of cases was raised later from the plan and the requirements. Each finding below held for the plan. The table gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. A run that has not been made yet is marked as such, and the run records hold the results.
+The plan of Kochab-EQA was reviewed against the requirements alone before design work, and a second set of cases was raised later from the plan and the requirements. Each finding below held for the plan. The table gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. A run that has not been made yet is marked as such, and the run records hold the results.
 
 Findings of the first review
 ----------------------------

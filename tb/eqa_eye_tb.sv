@@ -47,12 +47,16 @@ module eqa_eye_tb;
   end
 
   // reference result
-  function automatic void reference(input image_t image, input logic [3:0] source, input logic [31:0] threshold,
-                                    output int height_expected, output int spread_expected);
+  // bins below split are taken with the old settings and bins from split on with the new ones
+  function automatic void split_reference(input image_t image, input logic [3:0] old_source, input logic [31:0] old_threshold,
+                                          input logic [3:0] new_source, input logic [31:0] new_threshold, input int split,
+                                          output int height_expected, output int spread_expected);
     int lower = -1;
     int upper = 256;
     int count = 0;
     for (int bin = 0; bin < 256; bin++) begin
+      logic [3:0] source = bin < split ? old_source : new_source;
+      logic [31:0] threshold = bin < split ? old_threshold : new_threshold;
       longint total = 0;
       for (int k = 0; k < 4; k++) begin
         if (source[k]) begin
@@ -70,6 +74,11 @@ module eqa_eye_tb;
     end
     height_expected = upper - lower - 1;
     spread_expected = count;
+  endfunction
+
+  function automatic void reference(input image_t image, input logic [3:0] source, input logic [31:0] threshold,
+                                    output int height_expected, output int spread_expected);
+    split_reference(image, source, threshold, source, threshold, 0, height_expected, spread_expected);
   endfunction
 
   // test images
@@ -103,6 +112,20 @@ module eqa_eye_tb;
     return image;
   endfunction
 
+  // banks 0 and 1 sum to 1001 to 1400 and banks 0 and 2 to 300 to 700, so every bin changes with a setting
+  function automatic image_t step_image();
+    image_t image;
+    for (int word = 0; word < 128; word++) begin
+      for (int half = 0; half < 2; half++) begin
+        image[0][word][32 * half +: 32] = 32'($urandom_range(300, 500));
+        image[1][word][32 * half +: 32] = 32'($urandom_range(701, 900));
+        image[2][word][32 * half +: 32] = 32'($urandom_range(0, 200));
+        image[3][word][32 * half +: 32] = $urandom;
+      end
+    end
+    return image;
+  endfunction
+
   function automatic image_t full_image();
     image_t image;
     for (int k = 0; k < 4; k++) begin
@@ -119,6 +142,7 @@ module eqa_eye_tb;
   int held_spread = 0;
   int done_count = 0;
   int done_cycle = 0;
+  bit capture = 0;
   int reads[$];
   int errors = 0;
   int failed_cases = 0;
@@ -139,7 +163,10 @@ module eqa_eye_tb;
       if (done) begin
         done_count++;
         done_cycle = cycle;
-        if (results.size() < 2) begin
+        if (capture) begin
+          held_height = int'(height);
+          held_spread = int'(spread);
+        end else if (results.size() < 2) begin
           fail($sformatf("cycle %0d: done with no scan pending", cycle));
         end else begin
           held_height = results.pop_front();
@@ -177,7 +204,7 @@ module eqa_eye_tb;
     reads.delete();
   endtask
 
-  task automatic end_case(input string name, input int dones, input int done_expected);
+  task automatic end_case(input string name, input int dones, input int done_expected, input string note = "");
     repeat (150) @(negedge clk);
     if (done_count != dones) begin
       fail($sformatf("%0d done pulses, expected %0d", done_count, dones));
@@ -189,9 +216,9 @@ module eqa_eye_tb;
       results.delete();
     end
     if (errors == 0) begin
-      $display("PASS %-26s height %0d spread %0d", name, held_height, held_spread);
+      $display("PASS %-28s height %0d spread %0d%s", name, held_height, held_spread, note);
     end else begin
-      $display("FAIL %-26s %s (%0d errors, %0d done pulses)", name, first_error, errors, done_count);
+      $display("FAIL %-28s %s (%0d errors, %0d done pulses)", name, first_error, errors, done_count);
       failed_cases++;
     end
 
@@ -200,23 +227,27 @@ module eqa_eye_tb;
     held_spread = int'(spread);
   endtask
 
-  // a normal scan also checks that the words are read once each, in order
-  task automatic normal_scan(input string name, input image_t image, input logic [3:0] source, input logic [31:0] threshold);
-    begin_case();
-    begin_scan(image, source, threshold);
-    end_case(name, 1, start_cycle + 134);
+  task automatic check_reads(input string name);
     if (reads.size() != 128) begin
-      $display("FAIL %-26s %0d words read", name, reads.size());
+      $display("FAIL %-28s %0d words read", name, reads.size());
       failed_cases++;
     end else begin
       for (int word = 0; word < 128; word++) begin
         if (reads[word] != word) begin
-          $display("FAIL %-26s read %0d was word %0d", name, word, reads[word]);
+          $display("FAIL %-28s read %0d was word %0d", name, word, reads[word]);
           failed_cases++;
           break;
         end
       end
     end
+  endtask
+
+  // a normal scan also checks that the words are read once each, in order
+  task automatic normal_scan(input string name, input image_t image, input logic [3:0] source, input logic [31:0] threshold);
+    begin_case();
+    begin_scan(image, source, threshold);
+    end_case(name, 1, start_cycle + 134);
+    check_reads(name);
   endtask
 
   // the first scan is dropped and only the second one ends
@@ -231,10 +262,83 @@ module eqa_eye_tb;
     end_case($sformatf("restart after %0d", delay), 1, start_cycle + 134);
   endtask
 
+  // the scan under reset is dropped, the result returns to its reset value, and a new scan runs from scratch
+  task automatic reset_scan(input int delay, input int length, input image_t first, input image_t second,
+                            input logic [3:0] source, input logic [31:0] threshold);
+    string name = $sformatf("reset at %0d for %0d", delay, length);
+    begin_case();
+    begin_scan(first, source, threshold);
+    repeat (delay - 1) @(negedge clk);
+    rst = 1'b1;
+    repeat (length) begin
+      @(negedge clk);
+      if (done) begin
+        fail($sformatf("cycle %0d: done during reset", cycle));
+      end
+    end
+    results.delete();
+    reads.delete();
+    held_height = 0;
+    held_spread = 0;
+    rst = 1'b0;
+
+    // no done and no read until the next start
+    repeat (150) @(negedge clk);
+    begin_scan(second, source, threshold);
+    end_case(name, 1, start_cycle + 134);
+    check_reads(name);
+  endtask
+
+  // one setting changes during a scan, and the scan after it holds the new setting throughout
+  task automatic change_scan(input string name, input int delay, input image_t image,
+                             input logic [3:0] old_source, input logic [31:0] old_threshold,
+                             input logic [3:0] new_source, input logic [31:0] new_threshold);
+    int discard;
+    int height_expected;
+    int spread_expected;
+    int first_split = -1;
+    int last_split = -1;
+    string note = "";
+    begin_case();
+    capture = 1;
+    begin_scan(image, old_source, old_threshold);
+    discard = results.pop_back();
+    discard = results.pop_back();
+    repeat (delay - 1) @(negedge clk);
+    hist_source = new_source;
+    eye_threshold = new_threshold;
+    repeat (150) @(negedge clk);
+    capture = 0;
+    for (int split = 0; split <= 256; split++) begin
+      split_reference(image, old_source, old_threshold, new_source, new_threshold, split, height_expected, spread_expected);
+      if (height_expected == held_height && spread_expected == held_spread) begin
+        if (first_split < 0) begin
+          first_split = split;
+        end
+        last_split = split;
+      end
+    end
+    if (first_split < 0) begin
+      fail($sformatf("height %0d spread %0d matches no split", held_height, held_spread));
+    end else if (first_split == last_split) begin
+      note = $sformatf(", split %0d", first_split);
+    end else begin
+      note = $sformatf(", split %0d to %0d", first_split, last_split);
+    end
+    end_case(name, 1, start_cycle + 134, note);
+
+    begin_case();
+    begin_scan(eye_image(new_threshold), new_source, new_threshold);
+    end_case({name, ", next"}, 1, start_cycle + 134);
+  endtask
+
   initial begin
     image_t boundary;
     logic [31:0] threshold;
     static int delays[11] = '{1, 2, 3, 4, 5, 6, 60, 126, 128, 131, 132};
+    static int reset_delays[4] = '{3, 64, 130, 133};
+    static int reset_lengths[4] = '{3, 1, 3, 2};
+    static int change_delays[3] = '{8, 66, 129};
     void'($urandom(17));
     banks = full_image();
 
@@ -242,10 +346,10 @@ module eqa_eye_tb;
     rst = 1'b0;
     repeat (4) @(negedge clk);
     if (height != 0 || spread != 0) begin
-      $display("FAIL %-26s height %0d spread %0d", "reset", height, spread);
+      $display("FAIL %-28s height %0d spread %0d", "reset", height, spread);
       failed_cases++;
     end else begin
-      $display("PASS %-26s height 0 spread 0", "reset");
+      $display("PASS %-28s height 0 spread 0", "reset");
     end
 
     // normal scans
@@ -290,6 +394,24 @@ module eqa_eye_tb;
     begin_case();
     begin_scan(full_image(), 4'b0000, 32'd0);
     end_case("no source bank", 1, start_cycle + 134);
+
+    // resets over a running scan
+    threshold = 32'h8000_0000;
+    foreach (reset_delays[i]) begin
+      reset_scan(reset_delays[i], reset_lengths[i], full_image(), eye_image(threshold), 4'b1111, threshold);
+    end
+
+    // setting changes over a running scan
+    foreach (change_delays[i]) begin
+      change_scan($sformatf("threshold up at %0d", change_delays[i]), change_delays[i], step_image(),
+                  4'b0011, 32'd1000, 4'b0011, 32'd1400);
+      change_scan($sformatf("threshold down at %0d", change_delays[i]), change_delays[i], step_image(),
+                  4'b0011, 32'd1400, 4'b0011, 32'd1000);
+      change_scan($sformatf("source 3 to 5 at %0d", change_delays[i]), change_delays[i], step_image(),
+                  4'b0011, 32'd1000, 4'b0101, 32'd1000);
+      change_scan($sformatf("source 5 to 3 at %0d", change_delays[i]), change_delays[i], step_image(),
+                  4'b0101, 32'd1000, 4'b0011, 32'd1000);
+    end
 
     if (failed_cases == 0) begin
       $display("EYE BENCH PASS");
