@@ -168,13 +168,13 @@ else
 fi
 
 # views whose clock-to-output spread the early derate does not cover must stop the abstract session, and so must
-# arrival files without the spread
+# arrival files without the spread; 6% lies above what any early derate from 0.90 up covers
 for variant in wide_spread no_spread; do
   rm -rf "$out/$variant"
   mkdir -p "$out/$variant/arrivals"
   for corner in SS TT FF; do
     case $variant in
-      wide_spread) sed 's/^# clock_to_output_spread [0-9.]* /# clock_to_output_spread 0.04800 /' ;;
+      wide_spread) sed 's/^# clock_to_output_spread [0-9.]* /# clock_to_output_spread 0.06000 /' ;;
       no_spread) grep -v '^# clock_to_output_spread ' ;;
     esac < "$arrivals/kochab_eqa_$corner.arrival" > "$out/$variant/arrivals/kochab_eqa_$corner.arrival"
   done
@@ -183,7 +183,7 @@ for variant in wide_spread no_spread; do
   status=$?
   message=$(grep -o "^FAIL abstract func SS: constraints: .*" "$out/$variant.log")
   case $variant in
-    wide_spread) wanted="early derate of 0.905 exceeds 0.95 x (1 - 0.04800) at SS" ;;
+    wide_spread) wanted="exceeds 0.95 x (1 - 0.06000) at SS" ;;
     no_spread) wanted="kochab_eqa_SS.arrival has no clock-to-output spread" ;;
   esac
   if [ "$status" -ne 0 ] && [[ $message == *"$wanted"* ]]; then
