@@ -1236,6 +1236,15 @@ module eqa_column_tb;
             s_axi_arready[copy], s_axi_rvalid[copy], s_axi_rvalid[copy] ? {s_axi_rresp[copy], s_axi_rdata[copy]} : 34'd0, irq[copy]};
   endfunction
 
+  // a probe can read a word that no sweep has written since power-up, whose contents differ between the copies in
+  // gate-level runs with a random initial state, so the copies' probe answers are compared without their data
+  function automatic logic [41:0] copy_answer(int copy);
+    logic [41:0] answer = axi_answer(copy);
+    if (probe_open[copy])
+      answer[32:1] = '0;
+    return answer;
+  endfunction
+
   // outputs of cycle k, just before edge k + 1
   task automatic sample(int cycle, bit active);
     logic [74:0] chain_seen;
@@ -1418,7 +1427,7 @@ module eqa_column_tb;
     if (every_copy() && active && core_checks_on && axi_checks_on && !axi_grace) begin
       copy_checks++;
       for (int copy = 0; copy < COPIES; copy++) begin
-        if (copy != MIDDLE && axi_answer(copy) !== axi_answer(MIDDLE))
+        if (copy != MIDDLE && copy_answer(copy) !== copy_answer(MIDDLE))
           fail(KIND_COPIES, cycle, $sformatf("copy %0d: awready wready bvalid bresp arready rvalid rresp rdata irq %b %b %b %0d %b %b %0d %h %b, middle copy %b %b %b %0d %b %b %0d %h %b",
                copy, s_axi_awready[copy], s_axi_wready[copy], s_axi_bvalid[copy], s_axi_bresp[copy], s_axi_arready[copy], s_axi_rvalid[copy], s_axi_rresp[copy], s_axi_rdata[copy], irq[copy],
                s_axi_awready[MIDDLE], s_axi_wready[MIDDLE], s_axi_bvalid[MIDDLE], s_axi_bresp[MIDDLE], s_axi_arready[MIDDLE], s_axi_rvalid[MIDDLE], s_axi_rresp[MIDDLE], s_axi_rdata[MIDDLE], irq[MIDDLE]));
