@@ -156,3 +156,23 @@ One row for each run that decided something. Area is the synthesized or placed s
      - 78,794
      - 10,675
      - r09_r10_release_1_1.rst
+   * - R10 (release 1.1, lost)
+     - ECO (one slew swap) and views on R09's routed database; lost with its machine before sign-off
+     - +18.0 (flow)
+     - 0
+     - +10.2 (sign-off modes, shift SS)
+     - 0
+     - 
+     - 78,794
+     - 10,675
+     - r09_r10_release_1_1.rst
+   * - R11 (release 1.1)
+     - both levels to SIGNOFF PASS (the column in a second run after a bench fix); flat timing 40 pins over 10 ps
+     - +18.0
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 78,794
+     - 10,675
+     - r11_release_1_1.rst
