@@ -79,12 +79,12 @@ Findings of the first review
      - A south-edge register of one copy drives a north-edge register of the next over a few microns and misses hold at FF.
      - high
      - Minimum input and output delays are 0 ps from the mean clock arrival on every port, and port registers stay within 30 ps of the mean.
-     - run R07 column, ``make flat-timing``: every chain pin between copies within 10 ps of the views, and hold between copies met at FF in flat timing; the column's sign-off counts its port budgets from the copies' registers and meets hold on the chain, but misses it at the scan and AXI input ports, where the block's own scan ports miss (``signoff/pending``)
+     - run R11 column: the column's sign-off counts its port budgets from the copies' registers and meets setup and hold on every port (+13.6 ps hold), after the block gained 20 ps of hold at its scan inputs and 10 ps at its other data inputs (R08, R09); ``make flat-timing``: every compared pin meets setup and hold in flat timing (worst hold 15.7 ps at FF), with the views within 10 ps on every chain pin except the slot bits 0 to 2 (DR-14)
    * - DR-14
      - Views written without derates are optimistic and views written with them are derated twice, so the 10 ps match fails either way.
      - medium
      - The OCV treatment of the views is settled against flat timing of the first routed column before the views are frozen.
-     - the views' check arcs get their inputs' derate after ``write_timing_model``, which ignores it, and the column gives the views an early derate of 0.905, derived in the specification from the spread between early and late clock-to-output paths (4.70% at most in R07, against the 4.74% that 0.905 covers); the 23 ps of R06 at the ``chain_valid`` pins was the endpoint's reconvergence credit in the pin slack, and the check now takes the worst path through each pin; run R07 column, ``make flat-timing``: 2,544 of 2,544 chain, DSP and AXI pins within 10 ps at SS and FF (largest 7.9 ps)
+     - the views' check arcs get their inputs' derate after ``write_timing_model``, which ignores it, and the column gives the views an early derate of 0.905, derived in the specification from the spread between early and late clock-to-output paths (4.70% at most in R07, against the 4.74% that 0.905 covers); the 23 ps of R06 at the ``chain_valid`` pins was the endpoint's reconvergence credit in the pin slack, and the check now takes the worst path through each pin; run R07 column, ``make flat-timing``: 2,544 of 2,544 chain, DSP and AXI pins within 10 ps at SS and FF (largest 7.9 ps). The view stage now measures the spread in every run and fails when the derate does not cover it (4.88% in R09, over the 4.74% of 0.905), and the derate is 0.90 (5.26%). Run R11 column compares ``func`` at SS, TT and FF and ``shift`` on the chain pins: 6,872 of 6,912 pins within 10 ps (every pin within 9.4 ps apart from the slot bits), and 40 pins of ``chain_in_slot`` and ``chain_out_slot`` bits 0 to 2 up to 15.3 ps apart, where the inputs carry 9 to 15 fF of inner wire that the view lumps into the pin capacitance; still open
    * - DR-15
      - The 0.8% and 1.2% split of the 2% drop leaves the block's share unused and the column's missed.
      - medium
