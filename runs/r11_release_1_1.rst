@@ -169,7 +169,7 @@ The test plants a clock-to-output spread that the views' early derate must not c
      - -8.4 (hold)
      - -7.0 (``chain_out_data[42]``, hold)
 
-A positive difference is a view more optimistic than flat timing. Every miss is a path from ``chain_out_slot`` bit 0, 1 or 2 of one copy into ``chain_in_slot`` of the next. In the block's SPEF the nets of ``chain_in_slot[0]``, ``[1]`` and ``[2]`` carry 9.4, 14.6 and 9.5 fF, against under 1.5 fF on every other chain input, so those three inputs reach their first cells over long wires. A view holds that wire as the pin's capacitance, and the driving copy's output arc then sees a lumped load where flat timing sees the distributed wire. This is the weakness found in R06 (5.7 ps at 12 fF), here with more wire. The paths were not traced one by one. In flat timing every compared pin meets setup and hold (worst hold 15.7 ps at FF, slot pins 17.3 ps or more). A buffer at each slot input, placed at its pin, would shorten the wire that a view lumps, and is left for the next layout.
+A positive difference is a view more optimistic than flat timing. Every miss is a path from ``chain_out_slot`` bit 0, 1 or 2 of one copy into ``chain_in_slot`` of the next. In the block's SPEF the nets of ``chain_in_slot[0]``, ``[1]`` and ``[2]`` carry 9.4, 14.6 and 9.5 fF, against under 1.5 fF on every other chain input, so those three inputs reach their first cells over long wires. The SS view gives ``chain_in_slot[1]`` a pin capacitance of 15.08 fF, against 1.34 fF on ``chain_in_slot[3]``. A view holds that wire as the pin's capacitance, and the driving copy's output arc then sees a lumped load where flat timing sees the distributed wire. This is the weakness found in R06 (5.7 ps at 12 fF), here with more wire. The paths were not traced one by one. In flat timing every compared pin meets setup and hold (worst hold 15.7 ps at FF, slot pins 17.3 ps or more). A buffer at each slot input, placed at its pin, would shorten the wire that a view lumps, and is left for the next layout.
 
 Against R07
 -----------
