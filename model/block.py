@@ -151,6 +151,7 @@ class Block:
         self.sweep_running = False
         self.sweep_pass = 0
         self.sweep_count = 0
+        self.manual_run = 0
         self.eye_result = (0, 0)
 
         self.events = 0
@@ -402,6 +403,12 @@ class Block:
         self.counting_log[-1][1] = t + 5
         self.counting_log[-1][2] = True
 
+    def abandon_window(self):
+        # the banks stop counting with the abandon, and a write of a burst already taken still lands
+        end = self.counting_log[-1][1]
+        self.counting_log[-1][1] = self.cycle if end is None else max(end, self.cycle)
+        self.counting_log[-1][2] = True
+
     def pass_done(self, t, snapshot, offset, lane):
         half = self.lags // 2
         if self.last_stored is not None and t < self.last_stored + half:
@@ -484,14 +491,22 @@ class Block:
     def manual_window_end(self, t):
         self.close_window(t)
         self.busy[("hist", 0)].append((t + 6, t + EYE_SCAN_END))
+        run = self.manual_run
 
+        # a window abandoned in its scan sets no eye_done and leaves EYE_RESULT
         def finish():
+            if run != self.manual_run:
+                return
             self.finish_scan()
             self.window_running = False
         self.at(t + EYE_SCAN_END, finish)
 
     def manual_sweep_end(self, t):
+        run = self.manual_run
+
         def finish():
+            if run != self.manual_run:
+                return
             self.event_set |= reg.SWEEP_DONE
             self.sweep_running = False
         self.at(t + 127, finish)
@@ -665,6 +680,9 @@ class Block:
 
     def start_sequencing(self, cycle):
         self.mode = "seq"
+        self.manual_run += 1
+        if self.window_left > 0:
+            self.abandon_window()
         self.window_running = False
         self.window_left = 0
         self.sweep_running = False
@@ -716,11 +734,13 @@ class Block:
                 and not self.sweep_running
             if idle:
                 self.init_lanes(cycle)
-        if data & reg.START_WINDOW and self.mode == "manual" and not self.window_running:
+        # copied settings that ask for sequencing end manual operation, also while a switch or init is finished
+        manual = self.mode == "manual" and not self.settings.sequencing
+        if data & reg.START_WINDOW and manual and not self.window_running:
             self.window_running = True
             self.window_left = self.settings.window_bursts
             self.start_window()
-        if data & reg.START_SWEEP and self.mode == "manual" and not self.sweep_running:
+        if data & reg.START_SWEEP and manual and not self.sweep_running:
             self.sweep_running = True
             self.sweep_pass = 0
             self.sweep_count = 0

@@ -1108,6 +1108,164 @@ def run_placement(h):
     read_counters(h)
     read_lms_lane(h, 1)
     read_corr_lane(h, 1)
+    run_modes(h)
+
+
+def modes_manual(h, lane, lms=0):
+    block = h.block
+    h.write(reg.CONTROL, control(lms=lms, lane=lane))
+    h.apply()
+    h.wait_until(lambda: block.lane_sel == lane and block.step == "manual" and not block.pending)
+
+
+def modes_sequenced_after(h, last, cycles):
+    # sequencing applied 20 cycles after the last word, with short LMS visits until the abandoned wait is over
+    h.apply(at=h.axi_slot(last + 15))
+    h.dsp.start_stream(2, gap=3)
+    h.run_to(last + cycles)
+
+
+def modes_abandon_window(h):
+    modes_manual(h, 1)
+    h.write(reg.CONTROL, control(seq=1, lane=1))
+    h.mark(h.now, "abandon_window")
+    h.command(reg.START_WINDOW)
+    request = h.dsp.send(20)
+    h.wait_dsp()
+    modes_sequenced_after(h, request.last_cycle, 180)
+    h.check_irq()
+    h.read(reg.IRQ_STATUS)
+    h.read(reg.EYE_RESULT)
+    stop_sequencer(h, manual_lane=1)
+    h.write(reg.IRQ_STATUS, ALL)
+
+
+def modes_abandon_sweep(h):
+    modes_manual(h, 1)
+    h.write(reg.CONTROL, control(seq=1, lane=1))
+    h.mark(h.now, "abandon_sweep")
+    h.command(reg.START_SWEEP)
+    for _ in range(h.passes):
+        h.dsp.send(20)
+    h.wait_dsp()
+    modes_sequenced_after(h, h.dsp.sent[-1].last_cycle, 150)
+    h.check_irq()
+    h.read(reg.IRQ_STATUS)
+    stop_sequencer(h, manual_lane=1)
+    h.write(reg.IRQ_STATUS, ALL)
+
+
+def modes_start_during_init(h):
+    block = h.block
+    modes_manual(h, 2)
+    h.mark(h.now, "start_during_init")
+    h.command(reg.START_WINDOW)
+    h.dsp.send(40)
+    h.wait_until(lambda: not block.window_running)
+    h.write(reg.CONTROL, control(seq=1, lane=2))
+    h.write(reg.LANE_ENABLE, 0x04)
+    h.command(reg.INIT_LANES)
+    h.apply()
+    h.command(reg.START_WINDOW)
+    if block.step != "init" or block.apply_pending:
+        raise ModelError("modes: the apply or the start misses the init")
+    h.dsp.start_stream(3, gap=3)
+    visits = block.counters["visits"]
+    h.wait_until(lambda: block.counters["visits"] >= visits + 3)
+    stop_sequencer(h, manual_lane=2)
+    read_histograms(h, zero_words=1, stride=16)
+
+
+def modes_start_during_switch(h):
+    block = h.block
+    h.write(reg.LANE_ENABLE, 0x04)
+    modes_manual(h, 2, lms=1)
+    h.mark(h.now, "start_during_switch")
+    h.command(reg.START_WINDOW)
+    h.dsp.send(40)
+    h.wait_until(lambda: not block.window_running and not block.pending)
+    h.write(reg.CONTROL, control(lms=1, lane=5))
+
+    # the port sends the update of a one-word burst at t in t + 8 to t + 28, so the switch starts in t + 28
+    first = h.axi_slot() + 20
+    request = h.dsp.send(1, at=first)
+    h.apply(at=first + 12)
+    h.write(reg.CONTROL, control(seq=1, lane=5))
+    copy = h.apply().issue_cycle + 5
+    switch = block.busy[("lms", 0)][-1][0]
+    h.command(reg.START_WINDOW, at=switch + 12)
+    if request.last_cycle + 28 != switch or not switch <= copy <= switch + 15:
+        raise ModelError("modes: switch at %d, copy at %d" % (switch, copy))
+    h.dsp.start_stream(3, gap=3)
+    visits = block.counters["visits"]
+    h.wait_until(lambda: block.counters["visits"] >= visits + 2)
+    stop_sequencer(h, manual_lane=2)
+    read_histograms(h, zero_words=1, stride=16)
+
+
+def modes_window_after_sweep(h):
+    # one-word bursts 21 cycles apart store every pass at LAGS up to 40
+    block = h.block
+    modes_manual(h, 2)
+    h.settings({
+        reg.LANE_ENABLE: 0x03,
+        reg.BURSTS: bursts(settle=0, window=5, passes=1, lms=1),
+        reg.HISTOGRAM: 0x000F,
+    })
+    h.write(reg.CONTROL, control(seq=1, ctle=1, place=1))
+    h.mark(h.now, "window_after_sweep")
+    h.apply()
+    h.dsp.start_stream(1, gap=20)
+    visits = block.counters["visits"]
+    h.wait_until(lambda: block.counters["visits"] > visits and block.step == "ctle_scan")
+    stop_sequencer(h, manual_lane=block.lane_sel)
+
+
+def modes_lms_after_sweep(h):
+    # lanes initialized again, so that this phase does not depend on the visits before it
+    block = h.block
+    h.write(reg.CONTROL, control(lane=block.lane_sel))
+    h.write(reg.LANE_ENABLE, 0x03)
+    h.write(reg.BURSTS, bursts(settle=1, window=5, passes=1, lms=3))
+    h.apply()
+    h.wait(20)
+    h.command(reg.INIT_LANES)
+    h.wait_until(lambda: block.step == "manual")
+    h.write(reg.CONTROL, control(seq=1, place=1))
+    h.mark(h.now, "lms_after_sweep")
+    h.apply()
+    h.dsp.start_stream(1, gap=20)
+    visits = block.counters["visits"]
+    h.wait_until(lambda: block.counters["visits"] > visits and block.step == "place_settle")
+    stop_sequencer(h, manual_lane=block.lane_sel)
+
+
+MODES_PHASES = (modes_abandon_window, modes_abandon_sweep, modes_start_during_init, modes_start_during_switch,
+                modes_window_after_sweep, modes_lms_after_sweep)
+
+
+# mode changes and step counts after sweeps, from the reset settings, at the end of the placement run
+def run_modes(h, phases=MODES_PHASES):
+    block = h.block
+    since = h.now
+    h.settings({
+        reg.STEPS: 0x0A0C,
+        reg.ADAPT: 0x1FFFFF,
+        reg.PLACEMENT: 0x01000100,
+        reg.LANE_ENABLE: 0x02,
+        reg.BURSTS: bursts(settle=0, window=1, passes=1, lms=1),
+        reg.CTLE: 0x0C010C0C,
+        reg.HISTOGRAM: 0x100F,
+        reg.IRQ_ENABLE: reg.EYE_DONE | reg.SWEEP_DONE,
+    })
+    h.apply()
+    h.wait_until(lambda: block.step == "manual")
+    h.command(reg.INIT_LANES)
+    h.wait(80)
+    for phase in phases:
+        phase(h)
+    lms_marks(h, since)
+    read_counters(h)
 
 
 RUN_FUNCTIONS = {"workload": run_workload, "sweep": run_sweep, "lanes": run_lanes, "latency": run_latency,

@@ -159,7 +159,8 @@ module eqa_sequencer
   assign manual_switch = (settings.manual_lane != lane) | ~loaded;
   assign apply_serve = apply_done & ~sequenced & (state == SERVE) & (sequence_setting | manual_switch);
   assign enter_sequenced = apply_done & ~sequenced & sequence_setting & ((state == SERVE) | (state == SWITCH_WAIT));
-  assign mode_now = sequenced | enter_sequenced;
+  // copied settings that ask for sequencing end manual operation at once, also while a manual switch or init runs
+  assign mode_now = sequenced | sequence_setting;
   assign target_now = sequence_setting ? next_lane(settings.lane_enable, lane) : settings.manual_lane;
 
   // an apply may start the switch in the cycle it takes effect, so its lane is chosen there
@@ -216,8 +217,18 @@ module eqa_sequencer
   assign flags.offset = pass_offset;
 
   // a count of 0 acts as 1 for every step that cannot be skipped
+  // only the steps that count bursts use the count, so a sweep's bursts never reach the next step
+  logic         step_counts;
+
+  always_comb begin
+    case (state)
+      CTLE_SETTLE, CTLE_WINDOW, LMS, PLACE_SETTLE: step_counts = sequenced;
+      default: step_counts = 1'b0;
+    endcase
+  end
+
   assign step_last = ({1'b0, burst_count} + 9'd1) >= {1'b0, step_bursts};
-  assign step_event = taken & (sequenced | flags.hist);
+  assign step_event = taken & (step_counts | flags.hist);
   assign step_close = burst_end & (taken ? (step_event & step_last) : last_open);
   assign window_close = step_close & flags.hist;
 
@@ -505,7 +516,7 @@ module eqa_sequencer
     end
   end
 
-  // manual work ends when the sequencer takes over, but a scan already under way still ends
+  // manual work ends when the sequencer takes over, with its eye scan or sweep wait, which then sets no event
   logic         abandon;
   logic         switch_enter;
 
@@ -577,7 +588,9 @@ module eqa_sequencer
         window_open <= 1'b1;
       end
 
-      if (window_close) begin
+      if (abandon) begin
+        eye_timer <= '0;
+      end else if (window_close) begin
         eye_timer <= 8'd2;
       end else if (eye_timer == 8'd160) begin
         eye_timer <= '0;
@@ -615,7 +628,9 @@ module eqa_sequencer
         sweep_open <= 1'b1;
       end
 
-      if (sweep_close) begin
+      if (abandon) begin
+        sweep_timer <= '0;
+      end else if (sweep_close) begin
         sweep_timer <= 8'd2;
       end else if (sweep_timer == 8'd128) begin
         sweep_timer <= '0;

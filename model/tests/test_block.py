@@ -384,3 +384,40 @@ def test_apply_waits_for_a_gap_between_back_to_back_bursts():
     assert h.block.apply_pending and h.block.lane_sel == 1
     h.wait_until(lambda: h.block.lane_sel == 4)
     assert h.now == gap + 19
+
+
+@pytest.mark.parametrize("command", [reg.START_WINDOW, reg.START_SWEEP])
+def test_sequencing_abandons_a_manual_scan_or_sweep_wait(command):
+    h = manual(lms=0, lane=1, settings={reg.LANE_ENABLE: 0x02, reg.BURSTS: bursts(settle=0, window=1, passes=1, lms=1)})
+    h.write(reg.CONTROL, control(seq=1, lane=1))
+    h.command(command)
+    for _ in range(h.passes if command == reg.START_SWEEP else 1):
+        h.dsp.send(20)
+    h.wait_dsp()
+    last = h.dsp.sent[-1].last_cycle
+    h.apply(at=h.axi_slot(last + 15))
+    h.dsp.start_stream(2, gap=3)
+    h.run_to(last + 200)
+    assert h.block.counters["visits"] > 0
+    assert not h.block.events & (reg.EYE_DONE | reg.SWEEP_DONE)
+    assert h.block.eye_result == (0, 0) and not h.block.eye_log
+
+
+def test_a_start_after_sequencing_is_applied_during_an_init_is_ignored():
+    h = manual(lms=0, lane=2, settings={reg.BURSTS: bursts(settle=0, window=1, passes=1, lms=1)})
+    h.command(reg.START_WINDOW)
+    h.dsp.send(40)
+    h.wait_until(lambda: not h.block.window_running)
+    counts = [list(bank) for bank in h.block.hist_ram]
+    valid = [list(bank) for bank in h.block.hist_valid]
+    h.write(reg.CONTROL, control(seq=1, lane=2))
+    h.write(reg.LANE_ENABLE, 0x04)
+    h.command(reg.INIT_LANES)
+    h.apply()
+    h.command(reg.START_WINDOW | reg.START_SWEEP)
+    assert h.block.step == "init" and h.block.mode == "manual"
+    assert not h.block.window_running and not h.block.sweep_running
+    h.dsp.start_stream(3, gap=3)
+    h.wait_until(lambda: h.block.counters["visits"] >= 2)
+    assert h.block.hist_valid == valid and h.block.hist_ram == counts
+    assert not h.block.hist_counting(h.now)
