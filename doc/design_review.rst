@@ -186,3 +186,23 @@ Cases found on the landed design
      - medium
      - The gate opens on ``hist_wake``, a term from registers that covers every cycle in which the sequencer can clear the banks (waiting for or running a lane switch, an apply, a CTLE decision, a window command), and the banks' busy no longer includes the clear. The gate opens in a few more cycles than before. The column's mutant check leaves ``state == SWITCH`` stuck at 1 in ``hist_wake`` as a survivor: it opens the gate in more cycles, and since the enable already covers every cycle in which a bank register loads a new value, the extra edges change no register and only the idle banks' power rises.
      - the block bench, coverage and mutants and the column bench pass on the change; the gating check at global route went from -18.4 ps to met in run R08
+   * - LD-9
+     - A placement sweep's bursts were counted in the step count and wrapped at ``BURSTS.window``, and nothing cleared the remainder at the end of the sweep. The first counted step of the next visit then took fewer bursts than programmed (four of five CTLE window bursts at LAGS 24 with ``BURSTS.pass`` 1, two of three LMS bursts), and nothing showed it.
+     - high
+     - Only the steps that take a counted number of bursts (CTLE settle and window, LMS, placement settle) and a manual window count bursts, so every step starts from a count of 0.
+     - bench run ``placement`` (a CTLE window step and an LMS step after a sweep, at every lag size); the RTL before the fix fails it at each size
+   * - LD-10
+     - A manual window in its eye scan, or a manual sweep in its last 128 cycles, still ended with ``eye_done`` (and a new ``EYE_RESULT``) or ``sweep_done`` after sequencing had taken over and abandoned it.
+     - medium
+     - The abandon clears the eye timer and the sweep timer, so an abandoned window or sweep sets no event and leaves ``EYE_RESULT`` as it was.
+     - bench run ``placement`` (sequencing applied 20 cycles after the last word of a window and of a sweep); the RTL before the fix fails it
+   * - LD-11
+     - A manual start that the core acted on after an apply that starts sequencing, while a manual switch or ``init_lanes`` was still running, was carried out. It cleared the banks, and in a switch's last cycle it left the banks counting, so that every later bank read ended with SLVERR.
+     - medium
+     - A manual start is ignored as soon as the copied settings ask for sequencing, also while a switch or an init is finished first.
+     - bench run ``placement`` (a start during an init and during a manual switch); the RTL before the fix fails it
+   * - LD-12
+     - The slot register next to the north edge also drove the select of the lane-summary multiplexer, and the timing-driven placer pulled the three low bits' registers away from the edge. The views held up to 14.6 fF of inner wire as pin capacitance, and flat timing of the column missed its 10 ps on the slot bits 0 to 2 (run R11).
+     - high
+     - The valid, start, freeze and slot bits are loaded into a second register beside the north-edge register in the same cycle, which serves the insertion logic, so each edge register drives only the next stage. The flow packs every chain pin's buffer and registers into the rows next to its edge before global placement, and the floorplan check holds each chain register within 10 um of its pin.
+     - ``make floorplan-check`` and ``make floorplan-test`` (a register moved 40 um from its pin fails), also in CI at global placement; the release run, ``make flat-timing``

@@ -316,7 +316,7 @@ An accepted burst is open in cycle c when its first word was at the pins in cycl
 Telemetry chain
 ~~~~~~~~~~~~~~~
 
-``eqa_chain`` passes each word through three registers: one next to the north edge, the insertion stage, and one next to the south edge. A word at the north pins in cycle t is in the insertion stage in cycle t + 1 and at the south pins in cycle t + 3. The insertion rule and the lane summary are in the interface document. The freeze state and the started state change at the end of cycle t + 1 for a valid word at the north pins in cycle t. A summary written at the end of a visit (end of cycle v, see Sequencer timing) is seen by words at the north pins from cycle v on, and is not written when the freeze state is set in cycle v. The chain has its own enable, so a copy with reset settings never writes into another copy's slots.
+``eqa_chain`` passes each word through three registers: one next to the north edge, the insertion stage, and one next to the south edge. The valid, start, freeze and slot bits are also loaded, in the same cycle, into a control register beside the north-edge register. The control register drives the insertion decision, the summary select and the freeze and started states, so each north-edge register drives only the insertion stage and each south-edge register only its pin. A word at the north pins in cycle t is in the insertion stage in cycle t + 1 and at the south pins in cycle t + 3. The insertion rule and the lane summary are in the interface document. The freeze state and the started state change at the end of cycle t + 1 for a valid word at the north pins in cycle t. A summary written at the end of a visit (end of cycle v, see Sequencer timing) is seen by words at the north pins from cycle v on, and is not written when the freeze state is set in cycle v. The chain has its own enable, so a copy with reset settings never writes into another copy's slots.
 
 Registers and AXI slave
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -555,7 +555,9 @@ Of the 2% static drop, the block takes 0.7% and the column 1.3%, a split set at 
 Placement and the east strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Global placement is timing-driven and routability-driven at a target density of 0.62, with no regions or guides. It leaves the east strip sparsely used and puts the AXI slave and the AXI-domain setting registers south of the bank column. The shares of standard-cell area in the routed database of run R06, with each cell clipped to the region and tap cells left out, are:
+Before global placement, the buffer and registers of each chain pin are packed into the rows next to its edge, as near the pin's x position as the rows allow, and are held there while the rest is placed. Detailed placement then legalizes them with the rest. Without this, the timing-driven placer pulled the slot registers that fed the summary select away from the north edge, and the views of run R11 held up to 14.6 fF of that wire as pin capacitance (design review record, DR-14).
+
+Global placement of the other cells is timing-driven and routability-driven at a target density of 0.62, with no regions or guides. It leaves the east strip sparsely used and puts the AXI slave and the AXI-domain setting registers south of the bank column. The shares of standard-cell area in the routed database of run R06, with each cell clipped to the region and tap cells left out, are:
 
 .. list-table:: Standard-cell area over region area, run R06
    :header-rows: 1
@@ -604,6 +606,7 @@ The floorplan check (``make floorplan-check``) fails on any of these:
 - a pin on the wrong edge or layer, or within 0.1 um of a strap on its layer,
 - ``clk`` and ``axi_clk`` more than 1 um apart, or their midpoint more than 2 um from mid-height,
 - a ``chain_out_*`` bit off the x or layer of its ``chain_in_*`` bit, or a chain band that reaches the x of the keep-out,
+- a chain pin that reaches its registers through other cells than buffers and inverters (and the reset gate of ``chain_in_valid``), a chain register more than 10 um from its pin, or a buffer between them more than 15 um from it,
 - a signal layer above M7, supply pins off M7, or any shape on M8 or M9,
 - a register that is not a scan flop, or a scan flop or clock gate whose SE is not driven from ``scan_en`` through buffers.
 

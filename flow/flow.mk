@@ -104,7 +104,7 @@ stage_inputs.synth = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_DIR)/synth.tcl
 stage_inputs.floorplan = $(FLOW_BUILD)/synth.v $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/floorplan.tcl
 stage_inputs.pdn = $(FLOW_BUILD)/floorplan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/pdn.tcl
 stage_inputs.scan = $(FLOW_BUILD)/pdn.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/scan.tcl
-stage_inputs.gplace = $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/global_place.tcl $(FLOW_SDC)
+stage_inputs.gplace = $(FLOW_BUILD)/scan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/chain_edge.tcl $(FLOW_SDC)
 stage_inputs.place = $(FLOW_BUILD)/gplace.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/place.tcl $(FLOW_SDC)
 
 define stage_signature
@@ -199,18 +199,23 @@ floorplan-check: $(CHECK_DB)
 	  scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|Error)' $(FLOW_BUILD)/logs/check_floorplan.log; exit $${status:-0}
 
-# the floorplan check must reject a database whose chain_out pin has left its chain_in x
+# the floorplan check must reject a database whose chain_out pin has left its chain_in x, and one whose chain
+# register has left its edge
+floorplan_bad_inputs = moved_chain_pin:chain_pins:chain_out_valid moved_chain_register:chain_registers:u_chain
 floorplan-test: $(CHECK_DB)
 	@mkdir -p $(FLOW_BUILD)/tests
-	@CHECK_DB=$(CHECK_DB) BAD_DB=$(FLOW_BUILD)/tests/moved_chain_pin.odb $(OPENROAD) -no_init -no_splash -exit \
-	  tests/floorplan/moved_chain_pin.tcl > $(FLOW_BUILD)/tests/moved_chain_pin.log 2>&1
-	@if $(flow_env) CHECK_DB=$(FLOW_BUILD)/tests/moved_chain_pin.odb $(OPENROAD) -no_init -no_splash -exit \
-	  scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/check_moved_chain_pin.log 2>&1; then \
-	  echo "FAIL floorplan-test: check_floorplan accepted a moved chain pin"; exit 1; \
-	elif grep -q '^FAIL chain_pins: chain_out_valid' $(FLOW_BUILD)/tests/check_moved_chain_pin.log; then \
-	  echo "PASS floorplan-test: moved chain pin rejected"; \
-	else \
-	  echo "FAIL floorplan-test: check_floorplan failed for another reason"; grep '^FAIL' $(FLOW_BUILD)/tests/check_moved_chain_pin.log; exit 1; \
-	fi
+	@status=0; for bad in $(floorplan_bad_inputs); do \
+	  IFS=: read -r test check object <<< "$$bad"; \
+	  CHECK_DB=$(CHECK_DB) BAD_DB=$(FLOW_BUILD)/tests/$$test.odb $(OPENROAD) -no_init -no_splash -exit \
+	    tests/floorplan/$$test.tcl > $(FLOW_BUILD)/tests/$$test.log 2>&1 || { echo "FAIL floorplan-test: $$test not written"; status=1; continue; }; \
+	  if $(flow_env) CHECK_DB=$(FLOW_BUILD)/tests/$$test.odb $(OPENROAD) -no_init -no_splash -exit \
+	    scripts/check_floorplan.tcl > $(FLOW_BUILD)/tests/check_$$test.log 2>&1; then \
+	    echo "FAIL floorplan-test: check_floorplan accepted $$test"; status=1; \
+	  elif grep -q "^FAIL $$check: $$object" $(FLOW_BUILD)/tests/check_$$test.log; then \
+	    echo "PASS floorplan-test: $$test rejected by $$check"; \
+	  else \
+	    echo "FAIL floorplan-test: $$test failed for another reason"; grep '^FAIL' $(FLOW_BUILD)/tests/check_$$test.log; status=1; \
+	  fi; \
+	done; exit $$status
 
 flow-ci: flow-check floorplan-check floorplan-test

@@ -23,7 +23,8 @@ module eqa_chain (
   output logic        started
 );
 
-  // north register
+  // north edge registers
+  // each one has a single load, the next stage of the pass-through, so that it stays beside its pin
   logic        north_valid;
   logic        north_start;
   logic        north_freeze;
@@ -44,12 +45,36 @@ module eqa_chain (
     north_data <= chain_in_data;
   end
 
+  // north control registers
+  // copies of the control fields, loaded from the same pins in the same cycle and placed beside the edge registers;
+  // they drive the insertion decision, the summary select and the freeze and start state, and are kept because
+  // synthesis would merge equal registers
+  logic        control_valid;
+  logic        control_start;
+  logic        control_freeze;
+  logic [8:0]  control_slot;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      control_valid <= 1'b0;
+    else
+      control_valid <= chain_in_valid;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    control_start <= chain_in_start;
+    control_freeze <= chain_in_freeze;
+    control_slot <= chain_in_slot;
+  end
+
   // freeze and start state
   always_ff @(posedge clk) begin
     if (rst)
       frozen <= 1'b0;
-    else if (north_valid)
-      frozen <= north_freeze;
+    else if (control_valid)
+      frozen <= control_freeze;
   end
 
   always_ff @(posedge clk) begin
@@ -57,7 +82,7 @@ module eqa_chain (
       started <= 1'b0;
     else if (!chain_enable)
       started <= 1'b0;
-    else if (north_valid && north_start)
+    else if (control_valid && control_start)
       started <= 1'b1;
   end
 
@@ -89,7 +114,7 @@ module eqa_chain (
   logic [8:0]  insert_slot;
   logic [63:0] insert_data;
 
-  assign insert = chain_enable && north_valid && (started || north_start) && north_slot[8:3] == slot_base[8:3];
+  assign insert = chain_enable && control_valid && (started || control_start) && control_slot[8:3] == slot_base[8:3];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -102,10 +127,10 @@ module eqa_chain (
     insert_start <= north_start;
     insert_freeze <= north_freeze;
     insert_slot <= north_slot;
-    insert_data <= insert ? summary[north_slot[2:0]] : north_data;
+    insert_data <= insert ? summary[control_slot[2:0]] : north_data;
   end
 
-  // south register
+  // south edge registers, each driving its pin only
   always_ff @(posedge clk) begin
     if (rst)
       chain_out_valid <= 1'b0;

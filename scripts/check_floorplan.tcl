@@ -293,6 +293,45 @@ if {$band_end >= $keepout_left} {
 }
 result chain_pins $problems "every chain_out bit at the x of its chain_in bit"
 
+# chain registers
+# every chain pin reaches its registers through buffers only, each register lies within 10 um of its pin, and the
+# port and hold buffers on the way within 15 um, so that the wire a timing view lumps into the pin stays short
+source [file join [file dirname [info script]] .. flow chain_edge.tcl]
+proc distance_to {inst x y} {
+  set box [$inst getBBox]
+  return [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+}
+set problems {}
+set farthest [dict create register {0 {}} buffer {0 {}}]
+foreach bterm [$block getBTerms] {
+  set name [plain [$bterm getName]]
+  if {![string match chain_* $name]} {
+    continue
+  }
+  if {[catch {chain_edge_cells $bterm} found]} {
+    lappend problems $found
+    continue
+  }
+  lassign $found cells registers
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach kind {register buffer} insts [list $registers $cells] limit {10.0 15.0} {
+    foreach inst $insts {
+      set distance [distance_to $inst $pin_x $pin_y]
+      if {$distance > [lindex [dict get $farthest $kind] 0]} {
+        dict set farthest $kind [list $distance $name]
+      }
+      if {$distance > $limit} {
+        lappend problems "[plain [$inst getName]] on $name lies [format %.1f $distance] um from its pin"
+      }
+    }
+  }
+}
+lassign [dict get $farthest register] register_distance register_pin
+lassign [dict get $farthest buffer] buffer_distance buffer_pin
+result chain_registers $problems "registers within 10 um of their chain pins (farthest [format %.1f $register_distance] um, $register_pin), buffers within 15 um (farthest [format %.1f $buffer_distance] um, $buffer_pin)"
+
 # routing layers
 # signals use M1 to M7, and M8 and M9 are left to the top
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}

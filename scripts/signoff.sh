@@ -48,7 +48,7 @@ step block-views    make flow-gds flow-views flow-timing handoff flow-layout-ima
 } &
 {
   step column-flow    make column-gds build/eqa_column/bumps.toml THREADS=4
-  step floorplan      make floorplan-check CHECK_DB=build/kochab_eqa/final.odb THREADS=4
+  step floorplan      make floorplan-check floorplan-test CHECK_DB=build/kochab_eqa/final.odb THREADS=4
   step handoff-test   make handoff-test
   step clock-targets  make clock-targets clock-targets-test THREADS=4
   step scan-shift     make scan-shift
