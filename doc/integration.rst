@@ -316,7 +316,7 @@ The SRAMs are the kit's generic macros, whose Liberty views are typical only. Th
 Resets and modes
 ----------------
 
-``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is asynchronous at its pin, passes a two-flop synchronizer clocked in its own domain, and resets every flop of that domain synchronously. Each reset can be applied alone at any time. A domain leaves reset two cycles of its own clock after its pin rises, the time that the synchronizer takes, and an access in its first cycle out of reset is served normally.
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is asynchronous at its pin, passes a two-flop synchronizer clocked in its own domain, and resets every control register of that domain synchronously. Data registers that are qualified by a valid bit, such as the chain word and coefficient bus fields, are not reset. Each reset can be applied alone at any time. A domain leaves reset two cycles of its own clock after its pin rises, the time that the synchronizer takes, and an access in its first cycle out of reset is served normally.
 
 .. list-table::
    :header-rows: 1

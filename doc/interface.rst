@@ -234,7 +234,7 @@ The ADC code is 7-bit offset binary, and its signed value is code - 64. The equa
 Coefficient bus
 ---------------
 
-The block writes coefficients, floating-tap positions and the CTLE code of the active lane to the DSP, one write a cycle at most. A write is one cycle with ``dsp_coef_valid`` high. Lane, tap and value are meaningful only then. The DSP applies every write at once and keeps the last value of each tap of each lane.
+The block writes coefficients, floating-tap positions and the CTLE code of the active lane to the DSP, one write a cycle at most. A write is one cycle with ``dsp_coef_valid`` high. Lane, tap and value are meaningful only then. The DSP applies every write at once and keeps the last value of each tap of each lane. The block sends a tap only when it marks it pending (see below). A lane switch, ``init_lanes``, a bank window write and a core reset send nothing, so floating-tap positions reach the DSP only when a tap moves, and the CTLE code only when CTLE runs. The DSP must therefore start each lane from the values in the LMS bank (after ``init_lanes``, the ones that it writes), and the host gives the DSP the same values when it runs ``init_lanes`` or writes the LMS bank.
 
 .. list-table::
    :header-rows: 1
@@ -309,12 +309,14 @@ AXI cycle n is the period that ends at the nth rising edge of ``axi_clk``. The t
 
 A write to ``COMMAND`` or ``IRQ_STATUS`` accepted in AXI cycle n sends a one-cycle strobe that is high in AXI cycle n + 1. The core takes it in the first core cycle of AXI cycle n + 1 and acts on it from the second core cycle of AXI cycle n + 1. An apply is pending from that cycle. A clear of ``IRQ_STATUS`` bits and ``clear_counters`` take effect at the end of the first core cycle. An event raised in that same cycle keeps its bit set, and a count made in that cycle is lost.
 
+The cycle that the documents give for an event is the first core cycle in which its ``IRQ_STATUS`` bit reads set, and the cycle given for a count is the first in which the counter reads its new value.
+
 Resets
 ------
 
 Each reset can be applied alone, at any time.
 
-A core reset (``rst_n`` low) resets every core register and the core copies of the settings. The lane select is 0, no coefficient write or chain word is valid, and no observation word is accepted. The SRAM contents are kept, and the active lane's registers are lost without being written back. The histogram valid bits are cleared, so every histogram word reads 0 until it is counted or written again. While the core reset is asserted the AXI slave holds ``AWREADY`` low for core-served addresses (``COMMAND``, ``IRQ_STATUS`` and the bank windows) and ``ARREADY`` low for the bank windows. A bank access that is waiting for the core when the core reset arrives ends with SLVERR (read data 0). After the core reset the settings must be applied again.
+A core reset (``rst_n`` low) resets every core control register and the core copies of the settings. The lane select is 0, no coefficient write or chain word is valid, and no observation word is accepted. Data registers qualified by a valid bit are not reset. The chain word fields (``chain_out_data``, ``chain_out_slot``, ``chain_out_freeze`` and ``chain_out_start``) keep passing the north inputs while ``chain_out_valid`` is held low, and the coefficient bus fields are unknown until the first write. The SRAM contents are kept, and the active lane's registers are lost without being written back. The histogram valid bits are cleared, so every histogram word reads 0 until it is counted or written again. While the core reset is asserted the AXI slave holds ``AWREADY`` low for core-served addresses (``COMMAND``, ``IRQ_STATUS`` and the bank windows) and ``ARREADY`` low for the bank windows. A bank access that is waiting for the core when the core reset arrives ends with SLVERR (read data 0). After the core reset the settings must be applied again.
 
 An AXI reset (``axi_rst_n`` low) resets every AXI register, the bank window holding register, the interrupt enables, and any transaction in flight (no response is given for it). Adaptation goes on with the core copies of the settings, which it does not touch. A pending apply command is cancelled. A bank request that has reached the core before the AXI reset is still served there, and its response is discarded. The tags restart at the reset, so the first request after it carries the tag of the first request after power-up, and it is sent only when the core has answered the old one (see Bank windows).
 
@@ -362,43 +364,43 @@ Settings are written in the AXI domain and take effect only when an apply comman
      - ``LEVELS``
      - [7:0] level0, [15:8] level1, [23:16] level2, [31:24] level3
      - RW setting
-     - 0x60_20_E0_A0
+     - 0x6020E0A0
      - slicer levels for decisions 0 to 3 (-96, -32, 32, 96)
    * - 0x014
      - ``STEPS``
      - [4:0] mu_ffe, [12:8] mu_dfe
      - RW setting
-     - 0x0A_0C
+     - 0x00000A0C
      - step shifts (12 and 10)
    * - 0x018
      - ``ADAPT``
      - [15:0] ffe_mask, [20:16] dfe_mask
      - RW setting
-     - 0x1F_FFFF
+     - 0x001FFFFF
      - taps that adapt (DFE bit 0 is the fixed tap)
    * - 0x01C
      - ``BURSTS``
      - [7:0] settle, [15:8] window, [23:16] pass, [31:24] lms
      - RW setting
-     - 0x04_04_04_02
+     - 0x04040402
      - bursts per step (window, pass and lms: 0 counts as 1)
    * - 0x020
      - ``CTLE``
      - [4:0] min, [12:8] max, [19:16] trials, [28:24] init
      - RW setting
-     - 0x10_8_1F_00
+     - 0x10081F00
      - code range, most trials a visit (0 counts as 1), initial code
    * - 0x024
      - ``PLACEMENT``
      - [23:0] margin, [27:24] count
      - RW setting
-     - 0x1_000100
+     - 0x01000100
      - hysteresis margin and count (0 counts as 1)
    * - 0x028
      - ``HISTOGRAM``
      - [3:0] source, [12:8] corr_warmup
      - RW setting
-     - 0x0000_100F
+     - 0x0000100F
      - bank k counts the equalized sample when source[k] is 1, else the ADC code; correlation warm-up in words (0 to 16)
    * - 0x02C
      - ``EYE_THRESHOLD``
@@ -416,7 +418,7 @@ Settings are written in the AXI domain and take effect only when an apply comman
      - ``INIT``
      - [9:0] main_value, [19:16] main_tap
      - RW setting
-     - 0x3_100
+     - 0x00030100
      - FFE state written by the init command (tap 3 = 256)
    * - 0x040
      - ``COMMAND``
@@ -510,14 +512,14 @@ A bank access is carried to the core as a request with a tag and completes when 
 Settings and apply
 ~~~~~~~~~~~~~~~~~~
 
-The core works from its own copies of every setting. ``COMMAND.apply`` copies all settings into the core at the first burst boundary after the command (at once if no accepted burst is in progress). A burst boundary is a cycle in which the intake holds no word of an accepted burst that has not ended. Settings written after the apply command and before the copy may or may not be taken. An AXI reset cancels an apply that has not been carried out, and an AXI reset never copies anything. A core reset loads the reset values of the settings into the core copies.
+The core works from its own copies of every setting. ``COMMAND.apply`` copies all settings into the core at the first burst boundary after the command (at once if no accepted burst is in progress). A burst boundary is a cycle in which the intake holds no word of an accepted burst that has not ended. Settings written after the apply command and before the copy may or may not be taken. A ``BURSTS`` value copied while a step, a manual window or a pass counts bursts takes effect at the next burst: the step or pass ends with the first burst at which its count reaches the new value, and a sweep keeps ``PASSES`` passes. An AXI reset cancels an apply that has not been carried out, and an AXI reset never copies anything. A core reset loads the reset values of the settings into the core copies.
 
 Bursts that follow each other with no idle cycle leave no boundary, so an apply waits for a gap in the accepted traffic, and a DSP that never leaves one holds off every apply with ``STATUS.apply_pending`` set. While an apply may be pending, the DSP must therefore leave at least one cycle in every 1025 consecutive cycles that carries no observation word and lies outside every burst. One such cycle is enough, and the settings are then copied at most 1024 cycles after the apply becomes pending. The figure is the longest burst that the datapath uses in full: the FFE gradient of an LMS burst grows by up to 512 a word (8 UI of ADC codes of magnitude up to 64) and reaches its 20-bit limit after 1024 words (see the specification, FFE LMS).
 
 Commands
 ~~~~~~~~
 
-``init_lanes`` writes the initial state of all eight lanes into the LMS bank (FFE taps 0 except ``INIT.main_tap`` = ``INIT.main_value``, DFE coefficients 0, floating taps at lags 2, 3, 4 and 5, hysteresis counts 0, CTLE code ``CTLE.init``), from the core copies of the settings. It takes 64 cycles, and sets ``init_done``. It is refused (no effect) while the sequencer is enabled or busy. ``start_window`` and ``start_sweep`` serve the manual mode (sequencer disabled): a histogram window of ``BURSTS.window`` bursts followed by an eye scan, and a sweep of ``PASSES`` passes of ``BURSTS.pass`` bursts each. A manual start is ignored in sequenced operation, and while one of the same kind is running (a window until its eye scan ends, a sweep until 128 cycles after its last word). ``clear_counters`` clears the five counters.
+``init_lanes`` writes the initial state of all eight lanes into the LMS bank (FFE taps 0 except ``INIT.main_tap`` = ``INIT.main_value``, DFE coefficients 0, floating taps at lags 2, 3, 4 and 5, hysteresis counts 0, CTLE code ``CTLE.init``, visit count 0). Acted on from cycle x, it writes word w of lane L in cycle x + 8L + w, from the core copies of the settings in effect in that cycle. It takes 64 cycles, and sets ``init_done``. It is refused (no effect) in sequenced operation or while the sequencer is busy. With ``CONTROL.seq_enable`` set and no lane enabled the sequencer is in manual mode, and the command is carried out. ``start_window`` and ``start_sweep`` serve the manual mode (sequencer disabled): a histogram window of ``BURSTS.window`` bursts followed by an eye scan, and a sweep of ``PASSES`` passes of ``BURSTS.pass`` bursts each. A manual start is ignored in sequenced operation, and while one of the same kind is running (a window until its eye scan ends, a sweep until 128 cycles after its last word). ``clear_counters`` clears the five counters.
 
 Where requests meet
 -------------------

@@ -51,7 +51,7 @@ Each clock has its own tree from its pin, with the SRAM clock pins on the regist
 
 The port budgets count from the clock at the block's registers. The constraints refer every port to the register nearest the mean arrival of its clock, with that register's late arrival for setup and its early arrival for hold. The chip balances its tree to the registers of the copies, so a level that instantiates the block counts the same budgets from there. Such a level reads only the views, so the view stage writes the early and late arrival at that register beside each corner's Liberty view (``kochab_eqa_SS.arrival``, and likewise for TT and FF). The column adds the mean arrival at the copies' clock pins and gives the sum to a virtual clock for each domain (``clk_registers`` and ``axi_clk_registers``), from which every port delay of the column counts. A virtual clock that captures an output takes its early arrival for setup and its late arrival for hold, so the column's outputs meet the block's budgets with the spread between the two to spare, 53.2 ps for ``clk`` at SS in the R06 column.
 
-``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is asynchronous at its pin, passes a two-flop synchronizer (``eqa_sync``) clocked in its own domain, and resets every flop of the domain synchronously. Every clock gate is open while its domain is in reset. The interface document states what each reset alone does to the ports.
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is asynchronous at its pin, passes a two-flop synchronizer (``eqa_sync``) clocked in its own domain, and resets every control register of the domain synchronously. Data registers that are qualified by a valid bit, such as the chain word and coefficient bus fields, are not reset. Every clock gate is open while its domain is in reset. The interface document states what each reset alone does to the ports.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is high. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV on cells and nets. The SRAM views are typical only and get 10%.
 
@@ -155,7 +155,7 @@ The warm-up makes every lag from 1 to 128 collect exactly the same number of pro
 Correlation store
 ~~~~~~~~~~~~~~~~~
 
-``eqa_corr_store`` sits beside the correlator. It copies the ``LAGS`` accumulators into its snapshot buffer at the end of a pass and writes one 64-bit word a cycle into the correlation bank of the lane: word j of the snapshot holds lags offset + 2j + 1 (bits [31:0]) and offset + 2j + 2 (bits [63:32]), each sign-extended from 24 to 32 bits, at bank address (lane mod 4) x 64 + offset/2 + j in bank lane / 4. Words for lags above 128 are not written. The writer is busy for ``LAGS``/2 cycles after each snapshot. A pass whose last word is at the pins in cycle t2 is dropped, counted in ``PASS_DROPS`` and flagged by ``pass_dropped`` (in cycle t2 + 6) when t2 < t1 + ``LAGS``/2, where t1 is the last-word cycle of the previous pass that was stored. A pass of at least ``LAGS``/2 words is never dropped.
+``eqa_corr_store`` sits beside the correlator. It copies the ``LAGS`` accumulators into its snapshot buffer at the end of a pass and writes one 64-bit word a cycle into the correlation bank of the lane: word j of the snapshot holds lags offset + 2j + 1 (bits [31:0]) and offset + 2j + 2 (bits [63:32]), each sign-extended from 24 to 32 bits, at bank address (lane mod 4) x 64 + offset/2 + j in bank lane / 4. Words for lags above 128 are not written. The writer is busy for ``LAGS``/2 cycles after each snapshot. A pass whose last word is at the pins in cycle t2 is dropped when t2 < t1 + ``LAGS``/2, where t1 is the last-word cycle of the previous pass that was stored. A dropped pass sets ``pass_dropped`` and counts in ``PASS_DROPS`` in cycle t2 + 7. A pass of at least ``LAGS``/2 words is never dropped.
 
 Histograms
 ~~~~~~~~~~
@@ -257,12 +257,14 @@ At the start of placement the four floating coefficients are copied aside, set t
 - when h(i) is at least ``PLACEMENT.count`` after that, tap i moves: p(i) becomes the candidate, h(i) returns to 0, its coefficient stays zero, and tap 21 + i is marked pending,
 - every tap that did not move gets its saved coefficient back, and its tap 17 + i is marked pending.
 
+The decision uses ``PLACEMENT.margin`` as in effect in cycle t + 102 and ``PLACEMENT.count`` as in effect in cycle t + 127, where t is the cycle of the last sweep word.
+
 A moved tap was written as zero at the start of placement, its new position is written at the decision, and its next non-zero coefficient comes from a later LMS update, after the lane switch has drained the port. The order zero, position, coefficient therefore holds at the pins.
 
 Manual mode
 ^^^^^^^^^^^
 
-With ``CONTROL.seq_enable`` clear, or no lane enabled, the sequencer serves the lane in ``CONTROL.manual_lane``. It switches to that lane (step 1 above) after an apply whose manual lane differs from the active lane, and after any apply or init while the active lane's registers are not loaded from the bank. Outside a switch it takes every burst. A burst then carries the LMS flag when ``CONTROL.lms_enable`` is set, the histogram flag while a window started by ``start_window`` is counting, and the correlation flag while a sweep started by ``start_sweep`` runs. A manual window ends with an eye scan and ``eye_done``, and a manual sweep ends with ``sweep_done`` and no placement decision. In sequenced operation every CTLE trial's scan also updates ``EYE_RESULT`` and sets ``eye_done``. ``sweep_done`` belongs to manual sweeps only. A manual lane switch, like any switch, waits for LMS updates still in flight. A manual window or sweep takes the bursts whose first words come after the cycle in which the core acts on the command. A change between manual and sequenced operation takes effect at the end of the current visit, or at once from manual mode, and a manual window or sweep that is running then is abandoned. From manual mode a lane switch or ``init_lanes`` that is running is finished first: the first sequenced switch then starts from s + 18 (x + 64 after an init) and goes to the next enabled lane after the active lane.
+With ``CONTROL.seq_enable`` clear, or no lane enabled, the sequencer serves the lane in ``CONTROL.manual_lane``. It switches to that lane (step 1 above) after an apply whose manual lane differs from the active lane, and after any apply or init while the active lane's registers are not loaded from the bank. Outside a switch it takes every burst. A burst then carries the LMS flag when ``CONTROL.lms_enable`` is set, the histogram flag while a window started by ``start_window`` is counting, and the correlation flag while a sweep started by ``start_sweep`` runs. A manual window ends with an eye scan and ``eye_done``, and a manual sweep ends with ``sweep_done`` and no placement decision. In sequenced operation every CTLE trial's scan also updates ``EYE_RESULT`` and sets ``eye_done``. ``sweep_done`` belongs to manual sweeps only. A manual lane switch, like any switch, waits for LMS updates still in flight. A manual window or sweep takes the bursts whose first words are at the pins from the cycle in which the core takes the command. A manual lane switch while a manual window or sweep runs does not stop it: bursts of the new lane count, and a pass is stored for the lane that is active when the pass ends. A change between manual and sequenced operation takes effect at the end of the current visit, or at once from manual mode, and a manual window or sweep that is running then is abandoned. From manual mode a lane switch or ``init_lanes`` that is running is finished first: the first sequenced switch then starts from s + 18 (x + 64 after an init) and goes to the next enabled lane after the active lane. An apply copied while a manual switch runs or waits for the port does not change that switch's target. A new manual lane then gets a further switch from s + 18. An apply that starts sequencing while the switch waits for the port makes it the first sequenced switch, to the next enabled lane after the active one.
 
 After a core reset the sequencer is in manual mode on lane 0, with the lane registers cleared and not loaded. ``init_lanes`` is refused unless the sequencer is in manual mode and idle. It writes all eight lanes in 64 cycles, takes no burst meanwhile, and leaves the lane registers not loaded.
 
@@ -295,7 +297,7 @@ The testbench compares the block with the reference model cycle by cycle at the 
    * - end of visit with placement
      - cycle t + 128 after the last sweep burst
    * - lane switch
-     - starts in the first cycle s at or after the end of the visit in which no tap is pending and no LMS update is in flight; bank writes in s to s + 7 (none when the lane registers are not loaded), reads in s + 8 to s + 15; the new lane on ``dsp_lane_sel`` and bursts taken from s + 17
+     - starts in the first cycle s at or after the end of the visit in which no tap is pending and no LMS update is in flight; bank writes in s to s + 7 (none when the lane registers are not loaded), reads in s + 8 to s + 15; the new lane on ``dsp_lane_sel`` and bursts taken from s + 17; the switch lasts through s + 17, with ``STATUS.busy`` set and ``STATUS.step`` 1, and an ``init_lanes`` acted on in s + 17 is refused
    * - lane switch to the same lane, loaded
      - no bank access, bursts taken from s, tap 25 of a first CTLE trial pending from s + 1
    * - return to manual mode on the active lane, loaded
