@@ -24,13 +24,15 @@ module eqa_chain (
 );
 
   // north edge registers
-  // each one has a single load, the next stage of the pass-through, so that it stays beside its pin
+  // each one has a single load, the next stage of the pass-through, so that it stays beside its pin; they are
+  // kept, like the control copies below, because synthesis would merge the two
   logic        north_valid;
   logic        north_start;
   logic        north_freeze;
   logic [8:0]  north_slot;
   logic [63:0] north_data;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst)
       north_valid <= 1'b0;
@@ -38,17 +40,20 @@ module eqa_chain (
       north_valid <= chain_in_valid;
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     north_start <= chain_in_start;
     north_freeze <= chain_in_freeze;
     north_slot <= chain_in_slot;
+  end
+
+  always_ff @(posedge clk) begin
     north_data <= chain_in_data;
   end
 
   // north control registers
   // copies of the control fields, loaded from the same pins in the same cycle and placed beside the edge registers;
-  // they drive the insertion decision, the summary select and the freeze and start state, and are kept because
-  // synthesis would merge equal registers
+  // they drive the insertion decision, the summary select and the freeze and start state
   logic        control_valid;
   logic        control_start;
   logic        control_freeze;
