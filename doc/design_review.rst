@@ -84,7 +84,7 @@ Findings of the first review
      - Views written without derates are optimistic and views written with them are derated twice, so the 10 ps match fails either way.
      - medium
      - The OCV treatment of the views is settled against flat timing of the first routed column before the views are frozen.
-     - the views' check arcs get their inputs' derate after ``write_timing_model``, which ignores it, and the column gives the views an early derate of 0.905, derived in the specification from the spread between early and late clock-to-output paths (4.70% at most in R07, against the 4.74% that 0.905 covers); the 23 ps of R06 at the ``chain_valid`` pins was the endpoint's reconvergence credit in the pin slack, and the check now takes the worst path through each pin; run R07 column, ``make flat-timing``: 2,544 of 2,544 chain, DSP and AXI pins within 10 ps at SS and FF (largest 7.9 ps). The view stage now measures the spread in every run and fails when the derate does not cover it (4.88% in R09, over the 4.74% of 0.905), and the derate is 0.90 (5.26%). Run R11 column compares ``func`` at SS, TT and FF and ``shift`` on the chain pins: 6,872 of 6,912 pins within 10 ps (every pin within 9.4 ps apart from the slot bits), and 40 pins of ``chain_in_slot`` and ``chain_out_slot`` bits 0 to 2 up to 15.3 ps apart, where the inputs carry 9 to 15 fF of inner wire that the view lumps into the pin capacitance; still open
+     - the views' check arcs get their inputs' derate after ``write_timing_model``, which ignores it, and the column gives the views an early derate of 0.905, derived in the specification from the spread between early and late clock-to-output paths (4.70% at most in R07, against the 4.74% that 0.905 covers); the 23 ps of R06 at the ``chain_valid`` pins was the endpoint's reconvergence credit in the pin slack, and the check now takes the worst path through each pin; run R07 column, ``make flat-timing``: 2,544 of 2,544 chain, DSP and AXI pins within 10 ps at SS and FF (largest 7.9 ps). The view stage now measures the spread in every run and fails when the derate does not cover it (4.88% in R09, over the 4.74% of 0.905), and the derate is 0.90 (5.26%). Run R11 column compares ``func`` at SS, TT and FF and ``shift`` on the chain pins: 6,872 of 6,912 pins within 10 ps (every pin within 9.4 ps apart from the slot bits), and 40 pins of ``chain_in_slot`` and ``chain_out_slot`` bits 0 to 2 up to 15.3 ps apart, where the inputs carry 9 to 15 fF of inner wire that the view lumps into the pin capacitance. Run R13, with the chain edge registers of LD-12, has every one of the 6,912 pins within 8.0 ps (chain pins within 7.4 ps)
    * - DR-15
      - The 0.8% and 1.2% split of the 2% drop leaves the block's share unused and the column's missed.
      - medium
@@ -205,4 +205,4 @@ Cases found on the landed design
      - The slot register next to the north edge also drove the select of the lane-summary multiplexer, and the timing-driven placer pulled the three low bits' registers away from the edge. The views held up to 14.6 fF of inner wire as pin capacitance, and flat timing of the column missed its 10 ps on the slot bits 0 to 2 (run R11).
      - high
      - The valid, start, freeze and slot bits are loaded into a second register beside the north-edge register in the same cycle, which serves the insertion logic, so each edge register drives only the next stage. The flow packs every chain pin's buffer and registers into the rows next to its edge before global placement, and the floorplan check holds each chain register within 10 um of its pin.
-     - ``make floorplan-check`` and ``make floorplan-test`` (a register moved 40 um from its pin fails), also in CI at global placement; the release run, ``make flat-timing``
+     - ``make floorplan-check`` and ``make floorplan-test`` (a register moved 40 um from its pin fails), also in CI at global placement; run R13: every chain register within 7.7 um of its pin and flat timing within 8.0 ps on every pin, but one hold buffer on ``chain_in_data[53]`` 15.0 um from its pin, over the check's 15 um limit for buffers (open)

@@ -176,3 +176,23 @@ One row for each run that decided something. Area is the synthesized or placed s
      - 78,794
      - 10,675
      - r11_release_1_1.rst
+   * - R12 (stopped)
+     - block SIGNOFF PASS; reset check stopped (north-edge registers merged into their copies); column sign-off stopped; flat timing passed on its build folder
+     - +9.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 78,818
+     - 10,668
+     - r12_r13_chain_edge_registers.rst
+   * - R13
+     - both levels SIGNOFF PASS and flat timing passed (largest 8.0 ps) in one run; floorplan check failed on one hold buffer 15.0 um from its chain pin
+     - +9.4
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 79,038
+     - 10,691
+     - r12_r13_chain_edge_registers.rst
