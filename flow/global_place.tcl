@@ -13,8 +13,8 @@ buffer_ports -inputs -outputs
 
 # chain edge cells
 # each chain pin's buffer and registers are packed into the rows next to its edge, as near its x as the
-# rows allow, and held there through global placement, because the timing-driven placer otherwise pulls the
-# registers that feed the summary select towards their loads
+# rows allow, and held there, because the timing-driven placer otherwise pulls the registers that feed the
+# summary select towards their loads
 source [file join [file dirname [info script]] chain_edge.tcl]
 set block [ord::get_db_block]
 set site [ord::microns_to_dbu 0.054]
@@ -65,6 +65,10 @@ foreach item [lsort -integer -index 0 $chain_pins] {
   lassign $item pin_x bterm
   set edge [expr {[$bterm getIoType] eq "INPUT" ? "north" : "south"}]
   lassign [chain_edge_cells $bterm] cells registers
+
+  # hold buffers go behind the port buffer, so that the pin's own net stays at the pin
+  [$bterm getNet] setDoNotTouch 1
+
   # nearest the pin first: the port buffer of an input, the register of an output
   if {$edge eq "north"} {
     set order [concat $cells $registers]
@@ -73,8 +77,8 @@ foreach item [lsort -integer -index 0 $chain_pins] {
   }
   foreach inst $order {
     set width [[$inst getMaster] getWidth]
-    # room beside each cell keeps the band near the placement density, for pin access and repair buffers
-    set room [expr {[chain_register $inst] ? 5 * $site : 1 * $site}]
+    # room beside each cell keeps the band near the placement density, for pin access and the hold buffers
+    set room [expr {[chain_register $inst] ? 5 * $site : 6 * $site}]
     set centre [expr {$pin_x - $width / 2}]
     set placed 0
     foreach row [dict get $rows $edge] {
@@ -105,10 +109,8 @@ foreach item [lsort -integer -index 0 $chain_pins] {
 puts "chain edge cells: [llength $edge_cells]"
 
 # timing-driven placement buffers nets of its own, so supplies are connected after it
+# the edge cells stay fixed to the end, so that legalization moves their neighbours and not them
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-foreach inst $edge_cells {
-  $inst setPlacementStatus PLACED
-}
 global_connect
 estimate_parasitics -placement
 
