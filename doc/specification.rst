@@ -557,7 +557,7 @@ Of the 2% static drop, the block takes 0.7% and the column 1.3%, a split set at 
 Placement and the east strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Before global placement, the buffer and registers of each chain pin are packed into the rows next to its edge, as near the pin's x position as the rows allow, and are held there while the rest is placed. Detailed placement then legalizes them with the rest. Without this, the timing-driven placer pulled the slot registers that fed the summary select away from the north edge, and the views of run R11 held up to 14.6 fF of that wire as pin capacitance (design review record, DR-14).
+Before global placement, the buffer and registers of each chain pin are packed into the rows next to its edge, as near the pin's x position as the rows allow, and stay fixed there, so that legalization moves their neighbours. The pin nets are kept from repair, so the hold buffers of the chain inputs go behind the port buffer. Without this, the timing-driven placer pulled the slot registers that fed the summary select away from the north edge, and the views of run R11 held up to 14.6 fF of that wire as pin capacitance (design review record, DR-14).
 
 Global placement of the other cells is timing-driven and routability-driven at a target density of 0.62, with no regions or guides. It leaves the east strip sparsely used and puts the AXI slave and the AXI-domain setting registers south of the bank column. The shares of standard-cell area in the routed database of run R06, with each cell clipped to the region and tap cells left out, are:
 
