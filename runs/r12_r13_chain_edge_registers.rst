@@ -136,7 +136,7 @@ On the same database, in the same run:
    * - ``make flat-timing``
      - PASS: 6,912 pins within 10 ps in ``func`` at SS, TT and FF and ``shift`` on the chain pins; largest 8.0 ps (``axi_in`` setup at TT), chain pins within 7.4 ps; its tests caught 4 of 4
 
-The failing buffer is one of the hold buffers that repair adds on the chain inputs after the edge cells are placed. The rows beside the north edge are full by then, so the buffers land where legalization finds room, and a chain of them wanders from the pin and back. The pin's own net reaches 12.4 um on ``chain_in_data[36]``, where the first cell behind the pin is a hold buffer rather than the port buffer. Flat timing still passed with it. A trial of commit 46e7348 with the pin nets held from repair (``setDoNotTouch``) and more room beside each port buffer left the port buffers up to 10.2 um from their pins after legalization, so the edge cells must also be held in place through detailed placement. Commit ce9768f does both, with six sites of room beside each port buffer. A trial of it to global route (not a release run) gave chain registers within 8.0 um of their pins, buffers within 11.6 um and pin nets within 7.5 um, with setup +10.0 ps, hold +19.7 ps and no overflow.
+The failing buffer is one of the hold buffers that repair adds on the chain inputs after the edge cells are placed. The rows beside the north edge are full by then, so the buffers land where legalization finds room, and a chain of them wanders from the pin and back. The pin's own net reaches 12.4 um on ``chain_in_data[36]``, where the first cell behind the pin is a hold buffer rather than the port buffer. Flat timing still passed with it. A trial of commit 46e7348 with the pin nets held from repair (``setDoNotTouch``) and more room beside each port buffer left the port buffers up to 10.2 um from their pins after legalization, so the edge cells must also be held in place through detailed placement. Commit ce9768f does both, with six sites of room beside each port buffer. A trial of it to global route (not a release run) gave chain registers within 8.0 um of their pins, buffers within 11.6 um and pin nets within 7.5 um, with setup +10.0 ps, hold +19.7 ps and no overflow. Its detailed route at 8 threads ended with no violation (21,778, 2,535, 1,759, 57, then 0 by pass, 2,269 s); the trial went no further.
 
 Not run or not met
 ------------------
